@@ -1,0 +1,100 @@
+Hopkinsia-RFE design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was found later by reading the plan and the requirements. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named "test=NAME" is one of the top-level testbench's runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A table row that sends every hit to one lane and one slice meets a credit loop of five or six registers, so four credits carry at most 0.8 increments per cycle.
+     - high
+     - The loop is cut to four registers: flow-through queue, credit returned as the entry leaves, arriving credit added in the issue check. The registers are listed in the plan.
+     - test=lane_stream (one lane to one slice with no bubble)
+   * - R2
+     - Two lanes of a row hit one bank, its conflict queue fills, and the drain is reported while queued increments of the slot remain, so they land after the clear.
+     - high
+     - The marker enters every bank's conflict queue behind its entries, and the slot is drained only when each bank's marker has left W.
+     - Murphi bank model; test=collide (last hits on one bank)
+   * - R3
+     - A registered ``feat_ready`` halves the feature stream and the block settles near 0.61 hits per cycle.
+     - high
+     - ``feat_ready`` drives the load enable of the output flops directly, the one exception to the pin-register rule.
+     - test=workload with ``feat_ready`` high; test=random with random ``feat_ready``
+   * - R4
+     - The distance to the nearest hit of another term can depend on hits that arrive after the 16-cycle write bound, "none" shared bucket 15 with large distances, and hit order was unstated.
+     - high
+     - The distance is taken against preceding hits only, hits arrive in nondecreasing position order, an out-of-order hit gives the absolute difference, buckets 0 to 14 saturate and 15 means no other term yet.
+     - test=directed (first hit, out of order, large distance)
+   * - R5
+     - A table that gives each lane its own 128-bin region sends every lane to one bank and holds a third of a hit per cycle.
+     - medium
+     - The bank is bin[6:4] XOR bin[9:7], and the readout uses the same mapping.
+     - test=workload (stated table); test=directed (lane-region layout)
+   * - R6
+     - A reset asserted while ``hit_valid`` and ``hit_ready`` are high lets two hits through before ``hit_ready`` falls, and ``feat_valid`` stays up an edge after ``rst_score_n`` falls.
+     - medium
+     - The two pin flops have an asynchronous clear from the asynchronously asserted synchronizer output, and stay off the scan chains.
+     - test=reset_core, test=reset_score (reset in every phase of a transfer)
+   * - R7
+     - A reset of one domain alone breaks the FIFO mid-record: the cleared write pointer changes four Gray bits at once, and a score reset at beat 30 frames the rest with the next histogram.
+     - medium
+     - The read side sees only whole records, a core reset drops only the unwritten record, and a score reset discards whole committed records while the write side waits.
+     - test=reset_core, test=reset_score, test=reset_both
+   * - R8
+     - A bank clock gate whose enable comes from state that reset must clear holds X from an unknown start, so the bank never leaves reset cleanly.
+     - medium
+     - The synchronous reset is ORed into every bank gate's enable.
+     - four-state simulation (``make xcheck``); gate-level runs from random starts in sign-off
+   * - R9
+     - The expander's issue decision (table read, decode, bin add, credit select, AND over eight lanes, stall fan-out) needs about 805 ps against 740.7 ps.
+     - high
+     - Record decode with the bin add and the credit check with the issue are separate stages, with a two-entry skid so that the stall is registered. Latency becomes 14 cycles.
+     - expander placed timing at the slow corner (runs/); test=lane_stream
+   * - R10
+     - ``clk_core`` and ``rst_core_n`` on the west edge must go round the expander through 260 um of edge channels.
+     - medium
+     - Both pins are on the south edge at the mouth of the channel between the expander and slice 2.
+     - top clock tree run; the floorplan check of pin sides
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The committed beat pointer jumps by 64 at a histogram's commit, which changes two Gray bits, so the read side can sample a value it never held and send stale beats.
+     - high
+     - Only the descriptor write pointer crosses, stepping by one per record, and each descriptor holds its record's end address.
+     - test=reset_score (score reset ending at a commit); FIFO assertions on one-bit Gray steps
+   * - S2
+     - An asynchronously asserted reset reaches a commit's registers at different times, so a descriptor can be pushed without the pointer that frames it.
+     - high
+     - All synchronous resets come from synchronizers that clock both assertion and release. Only the two pin flops use the asynchronous output.
+     - test=reset_core (core reset at the last beat's commit)
+   * - S3
+     - A 17th document opened while 16 are open stalls the stream behind a word that can only be freed by later hits of the open documents.
+     - medium
+     - The interface limits the sender to 16 open documents, counting the new one. The testbench asserts the rule on its own stimulus.
+     - test=slots (16 interleaved documents)
+   * - S4
+     - The readout section took beat k from bank k[2:0] without the XOR, which permutes beats 8 to 63.
+     - high
+     - The readout uses bank k[2:0] XOR k[5:3], the same mapping table as the increments.
+     - test=bins (a distinct count in every bin)

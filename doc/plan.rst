@@ -1,0 +1,202 @@
+Hopkinsia-RFE implementation plan
+=================================
+
+Hopkinsia-RFE is the ranking feature extractor of one ranking pipe. It takes position hits from the posting decompressor, turns each hit into up to eight weighted increments, accumulates them into a 1,024-bin histogram per document, and sends each finished histogram to the tree scorer. It is built in ASAP7 at 1.35 GHz as two levels: the top ``rfe_top`` with its own logic in a spine, one expander partition ``rfe_expander`` (instance ``u_expander``) and one slice partition ``rfe_slice`` placed four times (``u_slice0`` to ``u_slice3``). It holds 38 SRAMs.
+
+This is the specification of the block together with its floorplan and clocking. What is seen at the ports is specified in the interface document (Hopkinsia-RFE interface), which this plan does not repeat.
+
+Units and data flow
+-------------------
+
+A word enters at the expander's pin register. The expander decodes it, finds or allocates the document's slot, buckets the position and the distance to the nearest preceding hit of another term, reads both expansion tables at the row {term slot, field, first}, decodes the eight lane records and adds the offsets to the base bins, and finally issues the hit when every queue it targets has a credit. The increments go on eight lanes to the spine, where each lane has one four-entry queue per slice. Each slice spreads its lanes over its banks, and each bank retires one increment per cycle in a read-modify-write pipeline on its own SRAM.
+
+The bin decides where an increment goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin bits
+     - Use
+   * - [3:2]
+     - slice
+   * - [6:4] XOR [9:7]
+     - bank in the slice
+   * - [9:7]
+     - row within the document's eight rows in that bank
+   * - [1:0]
+     - 16-bit counter within the 64-bit word
+
+A bank row is {slot, bin[9:7]}, so a bank holds 16 documents of 32 bins each. The XOR stops a table that gives each lane its own 128-bin region from sending every lane to one bank. With four banks a slice uses bin[5:4] XOR bin[7:6] for the bank and {slot[2:0], bin[9:6]} for the row, and holds eight documents.
+
+When a document's last hit has issued, the expander sends a close cycle that puts a marker into all 32 lane queues. A slice waits until the marker has reached the head of all eight of its lanes, then puts a marker into every bank's conflict queue behind that bank's entries. It reports the slot drained once every bank's marker has left the write stage. When all four slices have reported, the readout sequencer in the spine reads the 64 beats. For beat k every slice reads and clears bank k[2:0] XOR k[5:3], row {slot, k[5:3]}, which is the same mapping as for the increments. The readout read takes priority at the bank's read port and the write stage writes zero. When the last beat is in the FIFO the slot is released to the expander, so a slot is never reused before it is clear.
+
+Status records go from the expander to the spine in the same order as the close cycles, through one record order queue. The readout sequencer takes records from its head, so records leave in the order of the words that caused them.
+
+Pipeline and latency
+--------------------
+
+Latency from acceptance at the input register to the SRAM write, with no contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - expander: input register, decode and slot, proximity and buckets, row address, SRAM read, record decode and bin add, credit check and issue to the output register
+     - 7
+   * - spine: boundary register, queue
+     - 2
+   * - slice: lane input register, bank arbitration
+     - 2
+   * - bank: R, D, W
+     - 3
+   * - total (limit 16)
+     - 14
+
+The expander's issue decision is the longest path of the partition. It needs the bins, so the record decode with the bin add has a stage of its own, and the credit check and issue come a stage later. A two-entry skid in front of the issue stage makes the stall back to the earlier stages a register.
+
+The bank's D stage takes the SRAM output (about 240 ps after the clock at the slow corner with the 10% derate), selects the bypass, selects the counter and does the 16-bit saturating add in one cycle. An increment to the row that D produced in the cycle before takes D's result from the write stage, and a read of the row being written takes the written word, so this loop is one cycle by construction.
+
+Credit loops
+------------
+
+The queue depth of four is the specification's, so each credit loop must be four cycles long for one lane to carry one increment per cycle. The four registers of the expander-to-spine loop are:
+
+1. the expander's output register,
+2. the spine's boundary register, which writes the queue,
+3. the spine's credit register, set as the entry leaves the queue,
+4. the expander's credit input register, whose credit the issue check adds in the same cycle.
+
+An entry flows through an empty queue. The spine-to-slice loop has the same four registers: the spine's output register, the slice's lane input register, the slice's credit register and the spine's credit input register.
+
+Throughput
+----------
+
+The sustained workload has six increments per hit and 96 hits per document, and must hold 0.85 hits per cycle.
+
+- Each lane carries at most one increment per hit, so a lane queue sees at most 0.85 increments per cycle against the one that a four-cycle loop carries.
+- The close cycle costs one issue cycle per document, which limits the expander to 96/97 = 0.99 hits per cycle.
+- A document closes every 96/0.85 = 112.9 cycles (83.6 ns). Its readout takes 64 core cycles, and 64 beats at 1.1 GHz take 58.2 ns on the output port, so the output is busy 70% of the time with ``feat_ready`` high.
+- Each bank gives 8 of those 112.9 cycles to the readout (7%).
+- The workload table below gives each of the six lanes its own bank in every row, so no bank sees more than 0.85 increments per cycle.
+
+The workload table, used by the testbench's sustained run, holds for every row r: lanes 0 to 5 valid, lane i with offset select 1 + (i mod 3), base bin (128i + 16(r mod 8)) mod 1024 and weight 1 + i, and lanes 6 and 7 not valid. The bank of lane i is then (r mod 8) XOR i, and the slice follows the offset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Clocks
+   * - expansion table
+     - 2
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - ``clk_core``
+   * - histogram bank
+     - 32
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - ``clk_core`` on both ports
+   * - feature FIFO
+     - 4
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - write ``clk_core``, read ``clk_score``
+
+The SRAMs' timing views are typical only, so they carry a 10% derate and every figure that rests on them is an estimate. Their pins are all on the left edge on M4 and need about 50 ps of hold, so the registers of each macro sit beside that edge. The project's own simulation models stand for the kit's, which are wrong for these macros.
+
+Output FIFO
+-----------
+
+The FIFO is four two-clock SRAMs side by side, one per slice, 256 bits wide and 128 beats (two histograms) deep. A descriptor FIFO of eight entries in flops holds, for each record, whether it is a status record and the address of its end. Only the descriptor write pointer crosses to ``clk_score``, in Gray code through two flops. It steps by one per record, so a sample taken while it changes is either the old or the new value. The read side takes each record's end from its descriptor. A beat pointer that jumped by 64 at a histogram's commit would change two Gray bits at once and could be sampled as a value it never held, which is why it does not cross. The read pointers step by one beat or one record, and cross back in Gray code for the write side's full checks.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk_core``
+     - 740.7 ps
+     - expander, slices, spine, FIFO write side
+   * - ``clk_score``
+     - 909.1 ps
+     - FIFO read side and output stage, at the spine's east end
+   * - both in scan shift
+     - 5 ns
+     - scan chains
+
+Setup uncertainty is 3% of the period (22.2 ps and 27.3 ps) and hold uncertainty 8 ps. Cells and nets carry 5% derates early and late, and the SRAMs 10%.
+
+Each partition builds its own tree from its ``clk_core`` pin. The top's tree drives the partitions' clock pins, balanced to the insertion delays in their timing views, so that skew stays within 120 ps per clock across the hierarchy. We give each partition's own tree 40 ps of skew, the balance between the top's sinks and the partitions' pins 40 ps, and leave 40 ps for the spread of the wire-dominated top branches across corners. The project's flat timing script measures the whole.
+
+``clk_core`` and ``rst_core_n`` enter on the south edge at the mouth of the channel between the expander and slice 2, about 95 um from the spine. The expander covers the west edge, and the top may route only on M7 over partitions, so a west pin would need a 260 um detour through the edge channels.
+
+Resets and test
+---------------
+
+Each reset has one synchronizer at the top. It gives an output that is asserted asynchronously and released after two clock edges, used only for the asynchronous clear of the ``hit_ready`` and ``feat_valid`` pin flops, and a fully synchronous reset whose assertion and release are both clocked, which drives every other reset. A reset asserted just before a clock edge can therefore never reach some registers of a commit and miss others. The partitions register the synchronous reset at their pins, so every unit leaves reset in a known cycle. Each reset also crosses into the other domain through a synchronizer of the same kind.
+
+The minimum reset length is 14.8 ns, 16 ``clk_score`` and 20 ``clk_core`` cycles. It covers the two-flop synchronizer in each domain, the crossing into the other domain (three cycles of the other clock), the registered reset at the partition pins, and the emptying of the descriptor FIFO's eight entries on a score reset, with margin.
+
+Datapath registers have no reset, and control registers use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. The two pin flops with an asynchronous clear stay off the scan chains. Every bank's clock gate has the synchronous reset ORed into its enable, so the bank's flops see clock edges during reset and leave it known.
+
+In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 5 ns. Chains stay within one clock domain and hold at most 400 flops. They are stitched by location after a first global placement, with their ports at each partition boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Top ``scan_in`` bits
+   * - spine
+     - 16
+     - [15:0]
+   * - ``u_expander``
+     - 16
+     - [31:16]
+   * - ``u_slice0`` to ``u_slice3``
+     - 32 each
+     - [32s+63:32s+32]
+
+Power
+-----
+
+Static IR drop is held within 3% per rail. Since the drops of the levels add, it is shared out as 1.0% for the top and 2.0% for each partition. The analysis takes 1.0 mW for each bank SRAM, 1.4 mW for each table SRAM and 0.8 mW for each FIFO SRAM. Partitions route on M1 to M6 with their supply pins on M6 straps, and M5 straps over every SRAM reach its M4 supply pins. The top routes on M1 to M7, and only on M7 over the partitions. Its M7 straps are its supply pins and join the partitions' M6 straps. SLVT cells stay under 25% at each level.
+
+Floorplan
+---------
+
+The die is a rectangle near 1.6:1 with the expander as a column on the west edge and the slices in a 2 x 2 array east of it. The spine runs between the slice rows from the expander to the east edge. It holds the 32 lane queues, each in front of the slice it feeds, the readout sequencer, and at its east end the FIFO SRAMs, the ``clk_score`` logic and the feature pins. Slices 0 and 1 lie north of the spine and are mirrored about the x axis, so every slice has its ports on the edge that faces the spine. Each slice's banks lie in a row along its far edge, each SRAM's pin edge toward its bank logic, with the lane arbitration between the banks and the ports. The expander has its two table SRAMs at its north and south ends with their pins toward its logic, and keeps its middle for the hit input (west) and the lane outputs (east).
+
+Channels are 6 um between partitions and 4 um along the die edge, within the 12 um limit for the top's plain channels.
+
+The keep-out holds the chip's thermal sensor and process monitor. It is 40 x 30 um with no cells and M1 to M5 blocked, in the spine's west third: its west edge is 45 um east of the spine's west end and its south edge 14 um above the spine's south edge. The crossbar passes it through a 14 um channel south and a 6 um channel north, and over it on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``hit_*``
+     - west
+   * - ``feat_*``, ``clk_score``, ``rst_score_n``
+     - east
+   * - ``clk_core``, ``rst_core_n``
+     - south, at the mouth of the channel between the expander and slice 2
+   * - ``scan_*``, ``test_*``
+     - south
+
+Late change
+-----------
+
+The ECO revision moves the feature stream to the east half of the north edge in the same pin order, with a 50% output delay, and tightens the hit stream to 52% in and 50% for ``hit_ready``, with no new flops and at most 3% of the cells of a level added or moved. The base design is built for it. The hit registers sit beside their pins with no logic, so the base meets the ECO's hit budgets. The feature output registers sit at the north side of the spine's east end. The top's M7 power straps over slice 1 leave tracks for the moved feature wires.
