@@ -1,0 +1,62 @@
+# Synthesis and equivalence rules, included by the top Makefile
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+TCLSH ?= tclsh
+
+# Levels
+LEVELS := rfe_top rfe_expander rfe_slice
+
+# The top is synthesized with its partitions as black boxes, since they are
+# hardened in runs of their own.
+rfe_top_BLACKBOXES := rfe_expander rfe_slice
+rfe_top_CLOCKS := clk_core clk_score
+rfe_expander_CLOCKS := clk_core
+rfe_slice_CLOCKS := clk_core
+
+# RTL files of a level, one path a line, package first
+synth_files = $(shell cat rtl/$(1).f)
+
+.SECONDEXPANSION:
+
+# Synthesis
+$(BUILD)/%/synth/1_synth.v: rtl/%.f $$(call synth_files,$$*) constraints/%.func.sdc constraints/rfe_common.sdc $(TOOLS_DIR)/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_TOP=$* \
+	SYNTH_FILES=$< \
+	SYNTH_SDC=constraints/$*.func.sdc \
+	SYNTH_OUT=$(@D) \
+	SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+	SYNTH_PARAMETERS="$($*_PARAMETERS)" \
+	$(GATESYN) --run-record $(@D)/run.json $(TOOLS_DIR)/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042" $(@D)/synth.log
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth/1_synth.v
+
+# Equivalence of a level's last netlist with its RTL
+# EQ_NETLIST names another netlist of the level, such as the routed one.
+EQ_NETLIST ?=
+
+.PHONY: $(addprefix eqcheck-,$(LEVELS))
+$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(BUILD)/%/synth/1_synth.v
+	$(TCLSH) $(TOOLS_DIR)/eqcheck_job.tcl \
+	  -top $* \
+	  -files rtl/$*.f \
+	  -netlist $(or $(EQ_NETLIST),$(BUILD)/$*/synth/1_synth.v) \
+	  -stages $(BUILD)/$*/synth/stages \
+	  -clocks "$($*_CLOCKS)" \
+	  -blackboxes "$($*_BLACKBOXES)" \
+	  -parameters "$($*_PARAMETERS)" \
+	  -out $(BUILD)/$*/eqcheck
+	cd $$(realpath $(BUILD)/$*/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -n 30 eqcheck.log; exit 1; }
+	tail -n 3 $(BUILD)/$*/eqcheck/eqcheck.log
