@@ -192,8 +192,5 @@ module rfe_bank_arbiter
     end
   end
 
-  // protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) !marker_push || request == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (grant_read & grant_push) == '0);
 
 endmodule

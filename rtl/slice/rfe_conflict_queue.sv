@@ -44,8 +44,5 @@ module rfe_conflict_queue #(
     end
   end
 
-  // protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) COUNT_BITS'(pop_count) <= count);
-  assert property (@(posedge clk) disable iff (!rst_n) !push || count - COUNT_BITS'(pop_count) < COUNT_BITS'(DEPTH));
 
 endmodule

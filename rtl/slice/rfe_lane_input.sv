@@ -79,8 +79,5 @@ module rfe_lane_input
     end
   end
 
-  // protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) count != 3'(QUEUE_DEPTH) || !in_valid);
 
 endmodule

@@ -302,9 +302,19 @@ module rfe_slice
   end
 
   // protocol checks
-  for (genvar i = 1; i < NUM_LANES; i++) begin : g_marker_check
-    assert property (@(posedge clk_core) disable iff (!rst_n) !marker_push || lane_row[i*7 +: 7] == lane_row[6:0]);
+  // The checks also watch the reset pin, because the fanned-out reset is
+  // itself unknown for the first two edges after power-up.
+  for (genvar i = 0; i < NUM_LANES; i++) begin : g_lane_check
+    assert property (@(posedge clk_core) disable iff (!rst_core_n || !rst_n) !lane_pop[i] || lane_valid[i]);
+    assert property (@(posedge clk_core) disable iff (!rst_core_n || !rst_n) !marker_push || lane_row[i*7 +: 7] == lane_row[6:0]);
   end
-  assert property (@(posedge clk_core) disable iff (!rst_n) !ro_valid_q || !clear_active);
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_queue_check
+    assert property (@(posedge clk_core) disable iff (!rst_core_n || !rst_n) COUNT_BITS'(g_bank[b].queue_pop_count) <= g_bank[b].queue_count);
+    assert property (@(posedge clk_core) disable iff (!rst_core_n || !rst_n)
+                     !g_bank[b].queue_push || g_bank[b].queue_count - COUNT_BITS'(g_bank[b].queue_pop_count) < COUNT_BITS'(QUEUE_ENTRIES));
+  end
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !rst_n) !ro_valid_q || !clear_active);
 
 endmodule
