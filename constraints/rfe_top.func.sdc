@@ -8,7 +8,7 @@ set_clock_uncertainty -setup 22.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # clk_score
-create_clock -name clk_score -period 909.1 [get_ports clk_score]
+create_clock -name clk_score -period 909.0 [get_ports clk_score]
 set_clock_uncertainty -setup 27.3 [get_clocks clk_score]
 set_clock_uncertainty -hold 8 [get_clocks clk_score]
 
