@@ -1,0 +1,25 @@
+// Simulation model of fakeram_256x128, written from its Liberty pin list
+//
+// The read data is registered on the clock edge when ce_in is high and holds
+// otherwise. A write replaces the whole word and the same edge still returns
+// the old word on rd_out.
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
