@@ -19,17 +19,19 @@ rfe_top_CLOCKS := clk_core clk_score
 rfe_expander_CLOCKS := clk_core
 rfe_slice_CLOCKS := clk_core
 
-# RTL files of a level, one path a line, package first
-synth_files = $(shell cat rtl/$(1).f)
+# RTL files of a level, package first: the design's JSON where there is one,
+# else a plain list (one path a line)
+synth_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(shell cat rtl/$(1).f))
 
 .SECONDEXPANSION:
 
 # Synthesis
-$(BUILD)/%/synth/1_synth.v: rtl/%.f $$(call synth_files,$$*) constraints/%.func.sdc constraints/rfe_common.sdc $(TOOLS_DIR)/synth.tcl
+$(BUILD)/%/synth/1_synth.v: $$(call synth_files,$$*) $$(wildcard constraints/*.sdc) $(TOOLS_DIR)/synth.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D)
+	printf '%s\n' $(call synth_files,$*) > $(@D)/files.f
 	SYNTH_TOP=$* \
-	SYNTH_FILES=$< \
+	SYNTH_FILES=$(@D)/files.f \
 	SYNTH_SDC=constraints/$*.func.sdc \
 	SYNTH_OUT=$(@D) \
 	SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
@@ -50,7 +52,7 @@ EQ_NETLIST ?=
 $(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(BUILD)/%/synth/1_synth.v
 	$(TCLSH) $(TOOLS_DIR)/eqcheck_job.tcl \
 	  -top $* \
-	  -files rtl/$*.f \
+	  -files $(BUILD)/$*/synth/files.f \
 	  -netlist $(or $(EQ_NETLIST),$(BUILD)/$*/synth/1_synth.v) \
 	  -stages $(BUILD)/$*/synth/stages \
 	  -clocks "$($*_CLOCKS)" \
