@@ -33,11 +33,11 @@ set_output_delay {*}$core -min 0 $lanes
 
 # Credits and slot releases from along the spine
 set returns [get_ports {lane_credit[*] stat_credit slot_release_valid slot_release_id[*]}]
-set_input_delay {*}$core -max 481.5 $returns
+set_input_delay {*}$core -max 518.5 $returns
 set_input_delay {*}$core -min 0 $returns
 
 # Synchronous reset from the top's synchronizer
-set_input_delay {*}$core -max 555.5 [get_ports rst_core_n]
+set_input_delay {*}$core -max 592.6 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 
 # The asynchronously asserted reset clears only the hit_ready pin flop. Its

@@ -21,21 +21,21 @@ set core [at_mean_arrival clk_core]
 
 # Increments from the lane queues in front of the slice
 set increments [get_ports {inc_valid[*] inc_data[*]}]
-set_input_delay {*}$core -max 296.3 $increments
+set_input_delay {*}$core -max 333.3 $increments
 set_input_delay {*}$core -min 0 $increments
 set_output_delay {*}$core -max 296.3 [get_ports {inc_credit[*]}]
 set_output_delay {*}$core -min 0 [get_ports {inc_credit[*]}]
 
 # Readout requests from the sequencer and data to the FIFO at the spine's east end
 set requests [get_ports {ro_req_valid ro_req_slot[*] ro_req_beat[*]}]
-set_input_delay {*}$core -max 444.4 $requests
+set_input_delay {*}$core -max 481.5 $requests
 set_input_delay {*}$core -min 0 $requests
 set replies [get_ports {ro_data_valid ro_data[*] drain_valid drain_slot[*]}]
-set_output_delay {*}$core -max 444.4 $replies
+set_output_delay {*}$core -max 481.5 $replies
 set_output_delay {*}$core -min 0 $replies
 
 # Synchronous reset from the top's synchronizer
-set_input_delay {*}$core -max 555.5 [get_ports rst_core_n]
+set_input_delay {*}$core -max 592.6 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 
 # Test
