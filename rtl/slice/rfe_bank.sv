@@ -43,6 +43,35 @@ module rfe_bank
 );
 
   localparam int COUNTERS = 64 / WEIGHT_BITS;
+  localparam int CARRY_LEVELS = $clog2(WEIGHT_BITS);
+
+  // Unsigned add that saturates at all ones. The carries come from a
+  // Kogge-Stone prefix tree, because one operand arrives late from the SRAM.
+  function automatic logic [WEIGHT_BITS-1:0] saturating_add(input logic [WEIGHT_BITS-1:0] a,
+                                                            input logic [WEIGHT_BITS-1:0] b);
+    logic [WEIGHT_BITS-1:0] half_sum;
+    logic [WEIGHT_BITS-1:0] carry_generate;
+    logic [WEIGHT_BITS-1:0] carry_propagate;
+    logic [WEIGHT_BITS-1:0] next_generate;
+    logic [WEIGHT_BITS-1:0] next_propagate;
+    half_sum = a ^ b;
+    carry_generate = a & b;
+    carry_propagate = half_sum;
+    for (int level = 0; level < CARRY_LEVELS; level++) begin
+      for (int i = 0; i < WEIGHT_BITS; i++) begin
+        if (i >= (1 << level)) begin
+          next_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
+          next_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
+        end else begin
+          next_generate[i] = carry_generate[i];
+          next_propagate[i] = carry_propagate[i];
+        end
+      end
+      carry_generate = next_generate;
+      carry_propagate = next_propagate;
+    end
+    saturating_add = (half_sum ^ {carry_generate[WEIGHT_BITS-2:0], 1'b0}) | {WEIGHT_BITS{carry_generate[WEIGHT_BITS-1]}};
+  endfunction
 
   logic                   gated_clk;
   logic                   gate_enable;
@@ -58,7 +87,6 @@ module rfe_bank
   logic [WEIGHT_BITS-1:0] r_weight_b;
   logic                   match_previous;
   logic                   match_written;
-  logic [WEIGHT_BITS:0]   pair_sum;
   logic [WEIGHT_BITS-1:0] pair_weight;
   logic [WEIGHT_BITS-1:0] r_weight [COUNTERS];
 
@@ -120,16 +148,16 @@ module rfe_bank
     end
   end
 
+  // Data registers load whenever the bank clock runs, qualified by the
+  // valid bits, which keeps enable muxes off the arbitration and D paths.
   always_ff @(posedge gated_clk) begin
-    if (op_valid) begin
-      r_marker <= op_marker;
-      r_clear <= op_clear;
-      r_row <= op_row;
-      r_counter_a <= op_counter_a;
-      r_weight_a <= op_weight_a;
-      r_counter_b <= op_counter_b;
-      r_weight_b <= op_weight_b;
-    end
+    r_marker <= op_marker;
+    r_clear <= op_clear;
+    r_row <= op_row;
+    r_counter_a <= op_counter_a;
+    r_weight_a <= op_weight_a;
+    r_counter_b <= op_counter_b;
+    r_weight_b <= op_weight_b;
   end
 
   // forwarding decisions for D
@@ -139,8 +167,7 @@ module rfe_bank
   // weights per counter
   // Two merged increments of one counter are added here, saturated, so that
   // D still adds one weight to each counter.
-  assign pair_sum = {1'b0, r_weight_a} + {1'b0, r_weight_b};
-  assign pair_weight = pair_sum[WEIGHT_BITS] ? '1 : pair_sum[WEIGHT_BITS-1:0];
+  assign pair_weight = saturating_add(r_weight_a, r_weight_b);
 
   always_comb begin
     for (int c = 0; c < COUNTERS; c++) begin
@@ -172,16 +199,12 @@ module rfe_bank
   end
 
   always_ff @(posedge gated_clk) begin
-    if (r_valid) begin
-      d_clear <= r_clear;
-      d_row <= r_row;
-      d_weight <= r_weight;
-      d_use_previous <= match_previous;
-      d_use_ram <= !match_previous && !match_written;
-    end
-    if (r_valid && match_written) begin
-      d_forward_word <= w_data;
-    end
+    d_clear <= r_clear;
+    d_row <= r_row;
+    d_weight <= r_weight;
+    d_use_previous <= match_previous;
+    d_use_ram <= !match_previous && !match_written;
+    d_forward_word <= w_data;
   end
 
   // D loop: SRAM word, one forwarding mux, add, saturate
@@ -190,15 +213,7 @@ module rfe_bank
 
   always_comb begin
     for (int c = 0; c < COUNTERS; c++) begin
-      logic [WEIGHT_BITS:0] sum;
-      sum = {1'b0, d_word[c*WEIGHT_BITS +: WEIGHT_BITS]} + {1'b0, d_weight[c]};
-      if (d_clear) begin
-        d_result[c*WEIGHT_BITS +: WEIGHT_BITS] = '0;
-      end else if (sum[WEIGHT_BITS]) begin
-        d_result[c*WEIGHT_BITS +: WEIGHT_BITS] = '1;
-      end else begin
-        d_result[c*WEIGHT_BITS +: WEIGHT_BITS] = sum[WEIGHT_BITS-1:0];
-      end
+      d_result[c*WEIGHT_BITS +: WEIGHT_BITS] = d_clear ? '0 : saturating_add(d_word[c*WEIGHT_BITS +: WEIGHT_BITS], d_weight[c]);
     end
   end
 
@@ -216,10 +231,11 @@ module rfe_bank
   end
 
   always_ff @(posedge gated_clk) begin
-    if (d_valid) begin
-      w_row <= d_row;
-      w_data <= d_result;
-    end
+    w_row <= d_row;
+    w_data <= d_result;
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (d_return) begin
       readout_word <= d_word;
     end

@@ -11,7 +11,8 @@ module rfe_bank_arbiter
   parameter int QUEUE_ENTRIES = 8,
   localparam int BANK_BITS = $clog2(NUM_BANKS),
   localparam int COUNT_BITS = $clog2(QUEUE_ENTRIES + 1),
-  localparam int ENTRY_BITS = 1 + 7 + 2 + WEIGHT_BITS
+  localparam int ENTRY_BITS = 1 + 7 + 2 + WEIGHT_BITS,
+  localparam int ORDER_LEVELS = $clog2(2 * NUM_LANES)
 )(
   input  logic                                clk,
   input  logic                                rst_n,
@@ -55,26 +56,26 @@ module rfe_bank_arbiter
   output logic [WEIGHT_BITS-1:0]              op_weight_b
 );
 
-  // lowest set bit
-  function automatic logic [NUM_LANES-1:0] lowest(input logic [NUM_LANES-1:0] bits);
-    logic seen;
-    seen = 1'b0;
+  // at least two bits set
+  function automatic logic several(input logic [NUM_LANES-1:0] bits);
+    several = 1'b0;
     for (int i = 0; i < NUM_LANES; i++) begin
-      lowest[i] = bits[i] && !seen;
-      seen = seen || bits[i];
+      for (int k = i + 1; k < NUM_LANES; k++) begin
+        several = several || (bits[i] && bits[k]);
+      end
     end
-  endfunction
-
-  // first request at or after the pointer, wrapping round
-  function automatic logic [NUM_LANES-1:0] pick(input logic [NUM_LANES-1:0] request,
-                                                input logic [NUM_LANES-1:0] upper);
-    logic [NUM_LANES-1:0] high;
-    high = request & upper;
-    pick = (high != '0) ? lowest(high) : lowest(request);
   endfunction
 
   logic [NUM_LANES-1:0]   request;
   logic [NUM_LANES-1:0]   upper;
+  logic [2*NUM_LANES-1:0] ordered;
+  logic [2*NUM_LANES-1:0] none_up_to [ORDER_LEVELS+1];
+  logic [2*NUM_LANES-1:0] one_up_to [ORDER_LEVELS+1];
+  logic [2*NUM_LANES-1:0] first_ordered;
+  logic [2*NUM_LANES-1:0] second_ordered;
+  logic                   any_request;
+  logic                   several_requests;
+  logic                   push_allowed;
   logic [NUM_LANES-1:0]   first;
   logic [NUM_LANES-1:0]   second;
   logic [NUM_LANES-1:0]   grant_read;
@@ -103,7 +104,7 @@ module rfe_bank_arbiter
     end
   end
 
-  assign activity = clear_valid || readout_valid || marker_push || (request != '0) || (queue_count != '0);
+  assign activity = clear_valid || readout_valid || marker_push || any_request || (queue_count != '0);
 
   // read stage source
   assign {head_marker, head_row, head_counter, head_weight} = queue_head;
@@ -116,14 +117,39 @@ module rfe_bank_arbiter
   assign queue_pop_count = take_queue ? (merge ? 2'd2 : 2'd1) : 2'd0;
 
   // round robin
-  assign first = pick(request, upper);
-  assign second = pick(request & ~first, upper);
+  // The requests at and after the pointer come first, then the wrapped ones.
+  // A prefix count of earlier requests, saturated at two, finds the first
+  // and the second request in log2 levels.
+  assign ordered = {request & ~upper, request & upper};
+  assign none_up_to[0] = ~ordered;
+  assign one_up_to[0] = ordered;
+
+  for (genvar level = 0; level < ORDER_LEVELS; level++) begin : g_order
+    for (genvar p = 0; p < 2 * NUM_LANES; p++) begin : g_position
+      if (p >= (1 << level)) begin : g_combine
+        assign none_up_to[level+1][p] = none_up_to[level][p - (1 << level)] && none_up_to[level][p];
+        assign one_up_to[level+1][p] = (one_up_to[level][p - (1 << level)] && none_up_to[level][p])
+                                    || (none_up_to[level][p - (1 << level)] && one_up_to[level][p]);
+      end else begin : g_pass
+        assign none_up_to[level+1][p] = none_up_to[level][p];
+        assign one_up_to[level+1][p] = one_up_to[level][p];
+      end
+    end
+  end
+
+  assign first_ordered = ordered & {none_up_to[ORDER_LEVELS][2*NUM_LANES-2:0], 1'b1};
+  assign second_ordered = ordered & {one_up_to[ORDER_LEVELS][2*NUM_LANES-2:0], 1'b0};
+  assign first = first_ordered[NUM_LANES-1:0] | first_ordered[2*NUM_LANES-1:NUM_LANES];
+  assign second = second_ordered[NUM_LANES-1:0] | second_ordered[2*NUM_LANES-1:NUM_LANES];
+  assign any_request = request != '0;
+  assign several_requests = several(request);
   assign grant_read = take_lane ? first : '0;
 
   // A full queue still takes a push in a cycle in which it pops, or a
   // saturated bank would only move a lane every other cycle.
   assign queue_accept = (queue_count < COUNT_BITS'(QUEUE_ENTRIES)) || take_queue;
-  assign grant_push = (clear_valid || !queue_accept) ? '0 : (take_lane ? second : first);
+  assign push_allowed = !clear_valid && queue_accept;
+  assign grant_push = push_allowed ? (take_lane ? second : first) : '0;
   assign lane_grant = grant_read | grant_push;
   assign last_grant = (grant_push != '0) ? grant_push : grant_read;
 
@@ -159,14 +185,14 @@ module rfe_bank_arbiter
   end
 
   // queue push
-  assign queue_push = marker_push || (grant_push != '0);
+  assign queue_push = marker_push || (push_allowed && (take_lane ? several_requests : any_request));
   assign queue_push_entry = marker_push ? {1'b1, marker_row, 2'd0, WEIGHT_BITS'(0)}
                                         : {1'b0, lane_pick_row[1], lane_pick_counter[1], lane_pick_weight[1]};
 
   // operation
-  assign op_valid = clear_valid || readout_valid || take_queue || (grant_read != '0);
+  assign op_valid = clear_valid || readout_valid || take_queue || (take_lane && any_request);
   assign op_marker = take_queue && head_marker;
-  assign op_read = take_readout || (take_queue && !head_marker) || (grant_read != '0);
+  assign op_read = take_readout || (take_queue && !head_marker) || (take_lane && any_request);
   assign op_clear = clear_valid || readout_valid;
 
   always_comb begin
@@ -192,5 +218,12 @@ module rfe_bank_arbiter
     end
   end
 
+
+  // consistency of the push decision
+  // These hold in every state, so they need no reset to have passed.
+  assert property (@(posedge clk) queue_push == (marker_push || grant_push != '0));
+  assert property (@(posedge clk) !marker_push || grant_push == '0);
+  assert property (@(posedge clk) (grant_push & (grant_push - 1'b1)) == '0);
+  assert property (@(posedge clk) (grant_read & (grant_read - 1'b1)) == '0);
 
 endmodule

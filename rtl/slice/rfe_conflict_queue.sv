@@ -2,6 +2,7 @@
 module rfe_conflict_queue #(
   parameter int WIDTH = 26,
   parameter int DEPTH = 8,
+  // DEPTH must be a power of two
   localparam int POINTER_BITS = $clog2(DEPTH),
   localparam int COUNT_BITS = $clog2(DEPTH + 1)
 )(
@@ -38,8 +39,10 @@ module rfe_conflict_queue #(
   end
 
   // storage
+  // The free slot at the write pointer takes the push entry whether or not
+  // a push happens, so the late push decision only steps the pointer.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (count != COUNT_BITS'(DEPTH) || pop_count != 2'd0) begin
       entries[write_pointer] <= push_entry;
     end
   end
