@@ -136,6 +136,6 @@ module rfe_feature_output
   // prefetch rules
   assert property (@(posedge clk) disable iff (!reset_n) push |-> ((count < 2'(DEPTH)) || pop));
   assert property (@(posedge clk) disable iff (!reset_n) (3'(count) + 3'(in_flight)) <= 3'(DEPTH));
-  assert property (@(posedge clk) disable iff (!reset_n) (feat_valid && !feat_ready) |=> (feat_valid && $stable(feat_data) && $stable(feat_last)));
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_async_n) (feat_valid && !feat_ready) |=> (feat_valid && $stable(feat_data) && $stable(feat_last)));
 
 endmodule
