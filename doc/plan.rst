@@ -32,6 +32,23 @@ When a document's last hit has issued, the expander sends a close cycle that put
 
 Status records go from the expander to the spine in the same order as the close cycles, through one record order queue. The readout sequencer takes records from its head, so records leave in the order of the words that caused them.
 
+Update protocol
+---------------
+
+Increments, close markers, drain, read-and-clear and slot reuse form the block's memory update protocol. Two Murphi models check it at the smallest size at which requests collide (``make model``, outside CI, described with their sizes and omissions in model/murphi/README.rst): a message model from the expander to the readout, and a cycle-by-cycle model of one bank pipeline with its bypasses and conflict queue. Both check that no slot is reused before it is clear, that every increment is counted once in its own document, that a marker stays behind its bank's increments, and that nothing deadlocks. Each of six deliberate faults (no W bypass, no D bypass, drain reported as the marker enters the conflict queue or as the markers are collected, slot released at the first beat, more open documents than slots) is caught by one of them.
+
+Writing the models settled these rules, which the RTL keeps:
+
+- A losing lane enters its bank's conflict queue only if the queue has a free entry at the start of the cycle. An entry leaving for R in the same cycle does not make room.
+- The markers leave the lanes only when every lane head is a marker and every bank's conflict queue has a free entry.
+- A marker takes one R cycle of its bank, with no read and no write, and yields to a readout read as an increment does.
+- Both bypasses compare the whole row {slot, row} and serve every read at R, readout reads included. The readout's zero write feeds them too. The D bypass wins over the W bypass, because its word is newer.
+- An increment is written with its counter's write mask and a readout writes the whole zero word. The forwarded word is always the whole result word, so a following increment to another counter of the same row is correct.
+- A slice keeps a drained bit per slot and bank, and the spine one per slot and slice, cleared at release. Markers enter every conflict queue in close order, so banks drain slots in close order and one ``drain_valid`` per slice is enough.
+- A credit is a free entry at the start of the cycle.
+
+The models leave out status records, table writes, the FIFO, weights other than 1 and merged increments. The message model has one hit per document and the bank model two increments per document, since larger sizes ran past five minutes.
+
 Pipeline and latency
 --------------------
 
@@ -129,7 +146,7 @@ Clocks
      - 740.7 ps
      - expander, slices, spine, FIFO write side
    * - ``clk_score``
-     - 909.1 ps
+     - 909 ps
      - FIFO read side and output stage, at the spine's east end
    * - both in scan shift
      - 5 ns
