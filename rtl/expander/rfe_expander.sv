@@ -91,8 +91,9 @@ module rfe_expander
   logic [2:0]                           proximity_field;
   logic                                 proximity_first;
   logic [3:0]                           proximity_position_bucket;
-  logic                                 proximity_distance_valid;
-  logic [23:0]                          proximity_distance;
+  logic [23:0]                          proximity_position;
+  logic                                 proximity_reference_valid;
+  logic [23:0]                          proximity_reference;
 
   // address stage
   logic [1:0]                           table_enable;
@@ -139,14 +140,14 @@ module rfe_expander
   logic                                 record_opened;
   logic                                 record_last;
   logic [NUM_LANES-1:0]                 record_lane_valid;
-  logic [NUM_LANES*NUM_SLICES-1:0]      record_lane_slice;
+  logic [NUM_LANES*NUM_SLICES-1:0]      record_queue;
   logic [NUM_LANES*BIN_BITS-1:0]        record_lane_bin;
   logic [NUM_LANES*WEIGHT_BITS-1:0]     record_lane_weight;
 
   // issue stage
   logic [NUM_LANES*NUM_SLICES-1:0]      available;
   logic [NUM_LANES*NUM_SLICES-1:0]      spend;
-  logic                                 status_available;
+  logic                                 status_ready;
   logic                                 hit_fire;
   logic                                 close_fire;
   logic                                 status_fire;
@@ -247,8 +248,9 @@ module rfe_expander
     .item_field           (proximity_field),
     .item_first           (proximity_first),
     .item_position_bucket (proximity_position_bucket),
-    .item_distance_valid  (proximity_distance_valid),
-    .item_distance        (proximity_distance)
+    .item_position        (proximity_position),
+    .item_reference_valid (proximity_reference_valid),
+    .item_reference       (proximity_reference)
   );
 
   rfe_expander_address u_address (
@@ -269,8 +271,9 @@ module rfe_expander
     .in_field             (proximity_field),
     .in_first             (proximity_first),
     .in_position_bucket   (proximity_position_bucket),
-    .in_distance_valid    (proximity_distance_valid),
-    .in_distance          (proximity_distance),
+    .in_position          (proximity_position),
+    .in_reference_valid   (proximity_reference_valid),
+    .in_reference         (proximity_reference),
     .table_data           (table_data),
     .table_enable         (table_enable),
     .table_write          (table_write),
@@ -354,7 +357,7 @@ module rfe_expander
     .item_opened        (record_opened),
     .item_last          (record_last),
     .item_lane_valid    (record_lane_valid),
-    .item_lane_slice    (record_lane_slice),
+    .item_queue         (record_queue),
     .item_lane_bin      (record_lane_bin),
     .item_lane_weight   (record_lane_weight)
   );
@@ -382,12 +385,12 @@ module rfe_expander
     .in_opened        (record_opened),
     .in_last          (record_last),
     .in_lane_valid    (record_lane_valid),
-    .in_lane_slice    (record_lane_slice),
+    .in_queue         (record_queue),
     .in_lane_bin      (record_lane_bin),
     .in_lane_weight   (record_lane_weight),
     .available        (available),
     .spend            (spend),
-    .status_available (status_available),
+    .status_ready     (status_ready),
     .hit_fire         (hit_fire),
     .close_fire       (close_fire),
     .status_fire      (status_fire),
@@ -409,10 +412,10 @@ module rfe_expander
     .close_fire       (close_fire),
     .status_fire      (status_fire),
     .head_opened      (issue_opened),
+    .status_ready     (status_ready),
     .head_kind        (issue_kind),
     .head_row         (issue_row),
     .head_table       (issue_table),
-    .status_available (status_available),
     .stat_valid       (stat_valid),
     .stat_data        (stat_data),
     .stat_credit      (stat_credit)

@@ -4,8 +4,8 @@
 // the header's row. Each table has its own address, enable, write and write
 // data flops so that they can sit beside its macro. A table is enabled only for
 // the cycle in which the pipeline advances past the item, so its read data
-// holds through a stall. The distance bucket is taken here, off the loop of
-// the proximity stage.
+// holds through a stall. The distance to the reference hit and its bucket are
+// taken here, off the loop of the proximity stage.
 module rfe_expander_address
   import rfe_pkg::*;
 (
@@ -28,8 +28,9 @@ module rfe_expander_address
   input  logic [2:0]           in_field,
   input  logic                 in_first,
   input  logic [3:0]           in_position_bucket,
-  input  logic                 in_distance_valid,
-  input  logic [23:0]          in_distance,
+  input  logic [23:0]          in_position,
+  input  logic                 in_reference_valid,
+  input  logic [23:0]          in_reference,
   input  logic [127:0]         table_data,
 
   // table pins
@@ -55,6 +56,9 @@ module rfe_expander_address
 );
 
   logic [7:0] key;
+  logic [24:0] forward;
+  logic [23:0] backward;
+  logic [23:0] distance;
   logic [3:0] distance_bucket;
   logic       item_write;
   logic       next_valid;
@@ -65,15 +69,20 @@ module rfe_expander_address
   // row key
   assign key = in_hit ? {in_term, in_field, in_first} : in_row;
 
+  // absolute distance to the reference hit
+  assign forward = {1'b0, in_position} - {1'b0, in_reference};
+  assign backward = in_reference - in_position;
+  assign distance = forward[24] ? backward : forward[23:0];
+
   // distance bucket, bit length saturated at 14, 15 when no other term
   always_comb begin
     distance_bucket = 4'd0;
     for (int b = 0; b < 14; b++)
-      if (in_distance[b])
+      if (distance[b])
         distance_bucket = 4'(b + 1);
-    if (|in_distance[23:14])
+    if (|distance[23:14])
       distance_bucket = 4'd14;
-    if (!in_distance_valid)
+    if (!in_reference_valid)
       distance_bucket = 4'd15;
   end
 

@@ -21,7 +21,7 @@ module rfe_expander_input
   output logic [127:0] head_data
 );
 
-  localparam int CLEAR_BITS = $clog2(CLEAR_CYCLES + 1);
+  localparam int CLEAR_BITS = $clog2(CLEAR_CYCLES);
 
   logic                  valid_pin;
   logic [127:0]          data_pin;
@@ -61,7 +61,8 @@ module rfe_expander_input
     .count_next (count_next)
   );
 
-  // bank clear wait
+  // bank clear wait, so that hit_ready rises at the edge CLEAR_CYCLES after the
+  // first one that sees the reset released
   always_ff @(posedge clk) begin
     if (!reset_n)
       clear_count <= '0;
@@ -69,7 +70,7 @@ module rfe_expander_input
       clear_count <= clear_count + 1'b1;
   end
 
-  assign cleared = (clear_count == CLEAR_BITS'(CLEAR_CYCLES));
+  assign cleared = (clear_count == CLEAR_BITS'(CLEAR_CYCLES - 1));
 
   // ready
   assign ready_next = reset_n & cleared & ((count_next == 2'd0) | ((count_next == 2'd1) & !hit_ready));

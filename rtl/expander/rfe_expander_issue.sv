@@ -3,9 +3,10 @@
 // The issue stage takes its item from a two-entry skid in front of it. A hit
 // issues when every valid lane's queue has a credit, and the last hit of a
 // document is followed by a close cycle that needs a credit on all 32 queues.
-// A status item waits for a status credit. The earlier stages advance on a
-// registered signal that is high only while the skid can take every item that
-// may still arrive, so the late issue decision never fans out to them.
+// A status item waits until the status builder is ready. The earlier stages
+// advance on a registered signal that is high only while the skid can take
+// every item that may still arrive, so the late issue decision never fans out
+// to them.
 module rfe_expander_issue
   import rfe_pkg::*;
 (
@@ -25,14 +26,14 @@ module rfe_expander_issue
   input  logic                                 in_opened,
   input  logic                                 in_last,
   input  logic [NUM_LANES-1:0]                 in_lane_valid,
-  input  logic [NUM_LANES*NUM_SLICES-1:0]      in_lane_slice,
+  input  logic [NUM_LANES*NUM_SLICES-1:0]      in_queue,
   input  logic [NUM_LANES*BIN_BITS-1:0]        in_lane_bin,
   input  logic [NUM_LANES*WEIGHT_BITS-1:0]     in_lane_weight,
 
   // credits
   input  logic [NUM_LANES*NUM_SLICES-1:0]      available,
   output logic [NUM_LANES*NUM_SLICES-1:0]      spend,
-  input  logic                                 status_available,
+  input  logic                                 status_ready,
 
   // events for the status record
   output logic                                 hit_fire,
@@ -61,17 +62,16 @@ module rfe_expander_issue
   logic [SLOT_BITS-1:0]             head_slot;
   logic                             head_last;
   logic [NUM_LANES-1:0]             head_lane_valid;
-  logic [NUM_LANES*NUM_SLICES-1:0]  head_lane_slice;
+  logic [NUM_LANES*NUM_SLICES-1:0]  head_queue;
   logic [NUM_LANES*BIN_BITS-1:0]    head_lane_bin;
   logic [NUM_LANES*WEIGHT_BITS-1:0] head_lane_weight;
   logic [1:0]                       count_next;
-  logic [NUM_LANES-1:0]             lane_ready;
   logic                             closing;
   logic                             pop;
 
   // skid
   assign in_item = {in_hit, in_kind, in_row, in_table, in_slot, in_opened, in_last,
-                    in_lane_valid, in_lane_slice, in_lane_bin, in_lane_weight};
+                    in_lane_valid, in_queue, in_lane_bin, in_lane_weight};
 
   rfe_expander_skid #(
     .WIDTH (ITEM_BITS)
@@ -87,23 +87,15 @@ module rfe_expander_issue
   );
 
   assign {head_hit, head_kind, head_row, head_table, head_slot, head_opened, head_last,
-          head_lane_valid, head_lane_slice, head_lane_bin, head_lane_weight} = head_item;
+          head_lane_valid, head_queue, head_lane_bin, head_lane_weight} = head_item;
 
   // credit test
-  always_comb begin
-    for (int i = 0; i < NUM_LANES; i++)
-      lane_ready[i] = !head_lane_valid[i] | |(head_lane_slice[NUM_SLICES*i +: NUM_SLICES] & available[NUM_SLICES*i +: NUM_SLICES]);
-  end
-
-  assign hit_fire = head_valid & head_hit & !closing & (&lane_ready);
+  assign hit_fire = head_valid & head_hit & !closing & (&(~head_queue | available));
   assign close_fire = head_valid & closing & (&available);
-  assign status_fire = head_valid & !head_hit & status_available;
+  assign status_fire = head_valid & !head_hit & status_ready;
   assign pop = (hit_fire & !head_last) | close_fire | status_fire;
 
-  always_comb begin
-    for (int i = 0; i < NUM_LANES; i++)
-      spend[NUM_SLICES*i +: NUM_SLICES] = {NUM_SLICES{close_fire}} | ({NUM_SLICES{hit_fire & head_lane_valid[i]}} & head_lane_slice[NUM_SLICES*i +: NUM_SLICES]);
-  end
+  assign spend = {(NUM_LANES*NUM_SLICES){close_fire}} | ({(NUM_LANES*NUM_SLICES){hit_fire}} & head_queue);
 
   // close cycle after the last hit
   always_ff @(posedge clk) begin

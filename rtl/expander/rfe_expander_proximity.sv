@@ -1,10 +1,12 @@
 // Per-document proximity tracker
 //
 // Each slot keeps the position and term of its latest hit, the latest position
-// of any other term before that, and the set of terms seen. A hit measures its
-// distance to the latest preceding hit of another term, marks whether it is the
-// first of its term, and buckets its position. A newly opened slot reads as
-// empty, so its stale state from an earlier document is never used.
+// of any other term before that, and the set of terms seen. A hit picks the
+// latest preceding hit of another term as its reference, marks whether it is
+// the first of its term, and buckets its position. The distance itself is taken
+// in the next stage, off this stage's loop through the slot state. A newly
+// opened slot reads as empty, so its stale state from an earlier document is
+// never used.
 module rfe_expander_proximity
   import rfe_pkg::*;
 (
@@ -40,8 +42,9 @@ module rfe_expander_proximity
   output logic [2:0]           item_field,
   output logic                 item_first,
   output logic [3:0]           item_position_bucket,
-  output logic                 item_distance_valid,
-  output logic [23:0]          item_distance
+  output logic [23:0]          item_position,
+  output logic                 item_reference_valid,
+  output logic [23:0]          item_reference
 );
 
   logic [23:0] last_position [NUM_SLOTS];
@@ -60,9 +63,6 @@ module rfe_expander_proximity
   logic        term_changed;
   logic [23:0] reference;
   logic        reference_valid;
-  logic [24:0] forward;
-  logic [23:0] backward;
-  logic [23:0] distance;
   logic [3:0]  position_bucket;
   logic        update;
 
@@ -78,11 +78,6 @@ module rfe_expander_proximity
   assign term_changed = slot_last_valid & (in_term != slot_last_term);
   assign reference = term_changed ? slot_last_position : slot_other_position;
   assign reference_valid = term_changed | slot_other_valid;
-
-  // absolute difference
-  assign forward = {1'b0, in_position} - {1'b0, reference};
-  assign backward = reference - in_position;
-  assign distance = forward[24] ? backward : forward[23:0];
 
   // position bucket, bit length saturated at 15
   always_comb begin
@@ -132,8 +127,9 @@ module rfe_expander_proximity
       item_field <= in_field;
       item_first <= !slot_seen[in_term];
       item_position_bucket <= position_bucket;
-      item_distance_valid <= reference_valid;
-      item_distance <= distance;
+      item_position <= in_position;
+      item_reference_valid <= reference_valid;
+      item_reference <= reference;
     end
   end
 

@@ -2,8 +2,10 @@
 //
 // Each lane's 32-bit record gives a valid bit, an offset select, a base bin and
 // a weight. The bin is the base plus the selected 4-bit offset, modulo 1,024.
-// The register here always passes its item on, so it takes a bubble whenever
-// the earlier stages hold.
+// The queues that the item needs (lane * 4 + slice) are decoded here too, so
+// that the issue stage only compares them with the credits. The register here
+// always passes its item on, so it takes a bubble whenever the earlier stages
+// hold.
 module rfe_expander_records
   import rfe_pkg::*;
 (
@@ -39,14 +41,14 @@ module rfe_expander_records
   output logic                                 item_opened,
   output logic                                 item_last,
   output logic [NUM_LANES-1:0]                 item_lane_valid,
-  output logic [NUM_LANES*NUM_SLICES-1:0]      item_lane_slice,
+  output logic [NUM_LANES*NUM_SLICES-1:0]      item_queue,
   output logic [NUM_LANES*BIN_BITS-1:0]        item_lane_bin,
   output logic [NUM_LANES*WEIGHT_BITS-1:0]     item_lane_weight
 );
 
   logic [255:0]                     row_data;
   logic [NUM_LANES-1:0]             lane_valid;
-  logic [NUM_LANES*NUM_SLICES-1:0]  lane_slice;
+  logic [NUM_LANES*NUM_SLICES-1:0]  queue;
   logic [NUM_LANES*BIN_BITS-1:0]    lane_bin;
   logic [NUM_LANES*WEIGHT_BITS-1:0] lane_weight;
 
@@ -70,7 +72,7 @@ module rfe_expander_records
 
       lane_valid[i] = in_hit & record[REC_VALID_BIT];
       lane_bin[BIN_BITS*i +: BIN_BITS] = bin;
-      lane_slice[NUM_SLICES*i +: NUM_SLICES] = 4'b0001 << bin[3:2];
+      queue[NUM_SLICES*i +: NUM_SLICES] = {NUM_SLICES{lane_valid[i]}} & (4'b0001 << bin[3:2]);
       lane_weight[WEIGHT_BITS*i +: WEIGHT_BITS] = record[REC_WEIGHT_LSB +: WEIGHT_BITS];
     end
   end
@@ -94,7 +96,7 @@ module rfe_expander_records
     item_opened <= in_opened;
     item_last <= in_last;
     item_lane_valid <= lane_valid;
-    item_lane_slice <= lane_slice;
+    item_queue <= queue;
     item_lane_bin <= lane_bin;
     item_lane_weight <= lane_weight;
   end

@@ -2,7 +2,9 @@
 //
 // The counters advance as items leave the issue stage, which keeps them in
 // stream order, so a record counts exactly the words ahead of its packet.
-// Records are sent against four credits from the output merge.
+// They count issue events registered one cycle earlier, to keep the issue
+// decision off their adders, so a status item waits while an event is still
+// pending. Records are sent against four credits from the output merge.
 module rfe_expander_status
   import rfe_pkg::*;
 (
@@ -14,10 +16,10 @@ module rfe_expander_status
   input  logic                   close_fire,
   input  logic                   status_fire,
   input  logic                   head_opened,
+  output logic                   status_ready,
   input  logic [1:0]             head_kind,
   input  logic [7:0]             head_row,
   input  logic                   head_table,
-  output logic                   status_available,
 
   // status records to the output merge
   output logic                   stat_valid,
@@ -30,11 +32,16 @@ module rfe_expander_status
   logic        credit_pin;
   logic [2:0]  credits;
   logic        credits_nonzero;
+  logic        credit_available;
   logic [2:0]  credits_next;
   logic [31:0] hits;
   logic [31:0] documents;
   logic [31:0] packets;
   logic [4:0]  open_documents;
+  logic        hit_seen;
+  logic        opened_seen;
+  logic        close_seen;
+  logic        status_seen;
   logic [STATUS_BITS-1:0] record;
 
   // credit pin register
@@ -43,7 +50,7 @@ module rfe_expander_status
   end
 
   // status credits
-  assign status_available = credits_nonzero | credit_pin;
+  assign credit_available = credits_nonzero | credit_pin;
   assign credits_next = credits + {2'd0, credit_pin} - {2'd0, status_fire};
 
   always_ff @(posedge clk) begin
@@ -56,6 +63,23 @@ module rfe_expander_status
     end
   end
 
+  // issue events
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hit_seen <= 1'b0;
+      opened_seen <= 1'b0;
+      close_seen <= 1'b0;
+      status_seen <= 1'b0;
+    end else begin
+      hit_seen <= hit_fire;
+      opened_seen <= hit_fire & head_opened;
+      close_seen <= close_fire;
+      status_seen <= status_fire;
+    end
+  end
+
+  assign status_ready = credit_available & !(hit_seen | close_seen | status_seen);
+
   // stream counters
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -64,14 +88,10 @@ module rfe_expander_status
       packets <= '0;
       open_documents <= '0;
     end else begin
-      if (hit_fire)
-        hits <= hits + 1'b1;
-      if (close_fire)
-        documents <= documents + 1'b1;
-      if (status_fire)
-        packets <= packets + 1'b1;
-      if ((hit_fire && head_opened) != close_fire)
-        open_documents <= close_fire ? open_documents - 1'b1 : open_documents + 1'b1;
+      hits <= hits + {31'd0, hit_seen};
+      documents <= documents + {31'd0, close_seen};
+      packets <= packets + {31'd0, status_seen};
+      open_documents <= open_documents + {4'd0, opened_seen} - {4'd0, close_seen};
     end
   end
 
