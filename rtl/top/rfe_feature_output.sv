@@ -41,6 +41,7 @@ module rfe_feature_output
   logic [1:0]              in_flight;
 
   logic                    load;
+  logic                    load_beat;
   logic                    stored;
   logic                    pop;
   logic                    push;
@@ -117,18 +118,21 @@ module rfe_feature_output
     end
   end
 
+  // the beat flops load only with a beat, so they never take an unknown idle value
+  assign load_beat = load && next_valid;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       feat_last <= 1'b0;
       feat_status <= 1'b0;
-    end else if (load) begin
+    end else if (load_beat) begin
       feat_last <= next_last;
       feat_status <= next_status;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load_beat) begin
       feat_data <= next_data;
     end
   end
