@@ -66,7 +66,8 @@ package rfe_pkg;
   localparam int STAT_TABLE_BIT = 16;
   localparam int STAT_HITS_LSB = 32;
   localparam int STAT_DOCS_LSB = 64;
-  localparam int STAT_BUSY_LSB = 96;
+  localparam int STAT_OPEN_LSB = 24;
+  localparam int STAT_PACKETS_LSB = 96;
 
   // cycles from the release of the core reset to the rise of hit_ready
   localparam int CLEAR_CYCLES = 160;

@@ -27,7 +27,6 @@ module rfe_expander_status
   input  logic                   stat_credit
 );
 
-  localparam int OPEN_LSB = 24;
 
   logic        credit_pin;
   logic [2:0]  credits;
@@ -102,10 +101,10 @@ module rfe_expander_status
     record[STAT_ERROR_BIT] = (head_kind == KIND_RESERVED);
     record[STAT_ROW_LSB +: 8] = head_row;
     record[STAT_TABLE_BIT] = head_table;
-    record[OPEN_LSB +: 5] = open_documents;
+    record[STAT_OPEN_LSB +: 5] = open_documents;
     record[STAT_HITS_LSB +: 32] = hits;
     record[STAT_DOCS_LSB +: 32] = documents;
-    record[STAT_BUSY_LSB +: 32] = packets;
+    record[STAT_PACKETS_LSB +: 32] = packets;
   end
 
   // output register
