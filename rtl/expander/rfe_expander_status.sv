@@ -27,7 +27,6 @@ module rfe_expander_status
   input  logic                   stat_credit
 );
 
-
   logic        credit_pin;
   logic [2:0]  credits;
   logic        credits_nonzero;
