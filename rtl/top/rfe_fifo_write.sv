@@ -138,8 +138,8 @@ module rfe_fifo_write
   assign room_histogram = !score_reset_seen && (used_descriptors < DESCRIPTOR_POINTER_BITS'(DESCRIPTORS)) && (used_beats <= BEAT_POINTER_BITS'(FIFO_BEATS - BEATS_PER_HISTOGRAM));
   assign room_status = !score_reset_seen && (used_descriptors < DESCRIPTOR_POINTER_BITS'(DESCRIPTORS)) && (used_beats < BEAT_POINTER_BITS'(FIFO_BEATS));
 
-  // A record finished while a score reset is seen is committed after it, so it
-  // is sent whole rather than caught by the read side's discard.
+  // A record finished while a score reset is seen is committed after it, so
+  // whether it is sent never depends on when the read side sees its descriptor.
   assign commit_allowed = score_reset_n;
 
   // FIFO rules
