@@ -140,8 +140,8 @@ module rfe_tb;
     if (send_queue.size() > 0 || presenting) begin
       fail($sformatf("%0d words were never accepted", send_queue.size() + int'(presenting)));
     end
-    $display("summary: test %s seed %0d, %0d words and %0d hits accepted, %0d records matched, %0d dropped by resets, %0d cut by score resets, %0d core and %0d score resets, %0d clk_core cycles",
-             test_name, seed, words_accepted, hits_accepted, model.matched_count, model.dropped_count, cut_records, core_resets, score_resets, core_cycle);
+    $display("summary: test %s seed %0d, %0d words and %0d hits accepted, %0d records matched, %0d dropped by resets, %0d cut by score resets, %0d core and %0d score resets, hit_ready last rose %0d cycles after a core reset, %0d clk_core cycles",
+             test_name, seed, words_accepted, hits_accepted, model.matched_count, model.dropped_count, cut_records, core_resets, score_resets, last_ready_rise, core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
