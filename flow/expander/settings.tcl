@@ -1,0 +1,40 @@
+# Expander partition
+
+set design rfe_expander
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/rfe_expander/synth/1_synth.v"}]
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$root/constraints/rfe_expander.func.sdc"}]
+set macro_masters {fakeram_256x128}
+set block_views {}
+
+# Floorplan
+set utilization 0.64
+set macro_halo 2.0
+set pin_vertical_layers {M5}
+# Side pins stay off M6, which carries the top's straps in the channels.
+set pin_horizontal_layers {M4}
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# Cells
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG*
+              DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+# rst_core_async_n only clears the hit_ready pin flop, which stays off the
+# chains in any case.
+set scan_chains [package_value EXPANDER_SCAN_CHAINS]
+set scan_port_offset 0
+set scan_max_length 400
+set scan_buffer BUFx2_ASAP7_75t_R
+set async_inputs {rst_core_async_n}
+set sync_patterns {}
+
+# Placement
+set place_density 0.72
+set setup_margin 0.0
+set hold_margin 0.010

@@ -1,0 +1,115 @@
+# Session setup shared by every stage
+
+set level $::env(LEVEL)
+set flow_dir [file normalize [file dirname [info script]]/..]
+set root [file normalize $flow_dir/..]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Scan chain counts come from the package, so the RTL's scan ports and the
+# stitched chains cannot drift apart.
+proc package_value {name} {
+    set package [open $::root/rtl/common/rfe_pkg.sv]
+    set text [read $package]
+    close $package
+    if {![regexp "localparam\\s+int\\s+$name\\s*=\\s*(\\d+)" $text -> value]} {
+        error "rfe_pkg has no $name"
+    }
+    return $value
+}
+
+source $flow_dir/$level/settings.tcl
+set build $root/build/$design/layout
+file mkdir $build
+if {[file exists $root/build/plan/sizes.tcl]} {
+    source $root/build/plan/sizes.tcl
+}
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Libraries at both corners
+# The SRAMs have a typical view only, which serves both corners under the
+# derate that the constraints set.
+proc read_libraries {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set tag [dict get {slow SS fast FF} $corner]
+        foreach flavour {LVT RVT SLVT} {
+            foreach group {AO INVBUF OA SIMPLE SEQ} {
+                read_liberty -corner $corner \
+                    [lindex [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*] 0]
+            }
+        }
+        foreach macro $::macro_masters {
+            read_liberty -corner $corner $::platform/lib/NLDM/$macro.lib
+        }
+        foreach block $::block_views {
+            read_liberty -corner $corner $::root/build/rfe_$block/layout/rfe_${block}_$corner.lib
+        }
+    }
+}
+
+proc read_physical {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach tag {L R SL} {
+        read_lef $::platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $::macro_masters {
+        read_lef $::platform/lef/$macro.lef
+    }
+    foreach block $::block_views {
+        read_lef $::root/build/rfe_$block/layout/rfe_$block.lef
+    }
+}
+
+# Constraints, derates and wire values
+proc read_constraints {} {
+    # The constraints name their helper and shared file from the project's root.
+    set here [pwd]
+    cd $::root
+    read_sdc $::sdc_func
+    cd $here
+    source $::platform/setRC.tcl
+    # Clock nets are routed on M4 to M6, where the platform's single value
+    # of 51 ohm/um overstates them by more than twice.
+    set_wire_rc -clock -layer M5
+}
+
+proc apply_dont_use {} {
+    set_dont_use $::dont_use
+}
+
+# Database of a stage
+proc load_stage {stage {corners {slow fast}}} {
+    read_libraries $corners
+    read_db $::build/$stage.odb
+    read_constraints
+    apply_dont_use
+}
+
+proc save_stage {stage} {
+    write_db $::build/$stage.odb
+}
+
+# Fraction of standard cells on SLVT, held under the specification's 25%
+proc slvt_share {} {
+    set total 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        incr total
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+    return [expr {$total ? double($slvt) / $total : 0.0}]
+}
+
+# Setup and hold in ps, over both corners, with the cell count and area
+proc timing_summary {} {
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} { incr cells }
+    }
+    return [format "setup wns %.1f tns %.1f hold wns %.1f cells %d slvt %.1f%%" \
+        [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+        [expr {1e12 * [sta::worst_slack_cmd min]}] $cells [expr {100 * [slvt_share]}]]
+}

@@ -1,0 +1,107 @@
+# Top floorplan
+#
+# The expander is a column on the west edge and the slices form a 2 x 2 array
+# east of it, slices 0 and 1 mirrored about the x axis above the spine so that
+# every slice faces the spine with its ports. The spine runs between the slice
+# rows from the expander to the east edge: lane queues in front of their
+# slices, the readout sequencer, and at the east end the FIFO SRAMs, the
+# clk_score logic and the feature pins. The keep-out for the chip's sensors
+# sits in the spine's west third.
+
+# Partition origins
+# Offsets are whole multiples of the placement site and of the M4, M5 and
+# M6 pitches, so that the partitions' pins fall on the top's tracks.
+set x_step 0.432
+set y_step 0.192
+set expander_x [up $edge $x_step]
+set south_y [up $edge $y_step]
+set west_slice_x [up [expr {$expander_x + $expander_width + $channel}] $x_step]
+set east_slice_x [up [expr {$west_slice_x + $slice_width + $channel}] $x_step]
+set spine_low [expr {$south_y + $slice_height}]
+set north_y [up [expr {$spine_low + $spine_height}] $y_step]
+set spine_high $north_y
+
+set width [up [expr {$east_slice_x + $slice_width + $edge}] 0.054]
+set height [up [expr {$north_y + $slice_height + $edge}] 0.27]
+outline [list 0 0 $width $height] [list 0 0 $width $height]
+
+place_macro -macro_name u_expander -location [list $expander_x $south_y] -orientation R0 -exact
+place_macro -macro_name u_slice2 -location [list $west_slice_x $south_y] -orientation R0 -exact
+place_macro -macro_name u_slice3 -location [list $east_slice_x $south_y] -orientation R0 -exact
+place_macro -macro_name u_slice0 -location [list $west_slice_x $north_y] -orientation MX -exact
+place_macro -macro_name u_slice1 -location [list $east_slice_x $north_y] -orientation MX -exact
+
+# Keep-out
+# No cells and no metal below M6, so the crossbar passes it south, north and
+# over it on M6.
+set spine_west $west_slice_x
+set spine_east [expr {$east_slice_x + $slice_width}]
+set keepout [list [expr {$spine_west + $keepout_west}] [expr {$spine_low + $keepout_south}] \
+                 [expr {$spine_west + $keepout_west + $keepout_width}] \
+                 [expr {$spine_low + $keepout_south + $keepout_height}]]
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4 M5} {
+    create_obstruction -region $keepout -layer $layer
+}
+cut_rows_over $keepout
+
+# FIFO SRAMs
+# Two facing pairs at the spine's east end, centred in its height, with room
+# east of them for the feature output registers.
+set fifos [macros_of fakeregfile_128x64]
+if {[llength $fifos] != 4} {
+    error "expected 4 FIFO SRAMs, found [llength $fifos]"
+}
+set fifo_width 8.36
+set fifo_channel 10.0
+set output_room 12.0
+set pair_width [expr {2 * $fifo_width + $fifo_channel + 2 * $macro_halo}]
+set fifo_y [expr {$spine_low + ($spine_high - $spine_low - 33.6) / 2}]
+set pair_east [expr {$spine_east - $output_room}]
+foreach {first second} $fifos {
+    set pair_west [expr {$pair_east - $pair_width}]
+    place_on_tracks $first fakeregfile_128x64 [expr {$pair_west + $macro_halo}] $fifo_y MY up
+    place_on_tracks $second fakeregfile_128x64 [expr {$pair_east - $macro_halo - $fifo_width}] $fifo_y R0 up
+    set pair_east $pair_west
+}
+
+# Pins
+# Hit stream on the west edge level with the expander's hit pins
+set hit_low [expr {$south_y + 84.0 + $macro_halo}]
+set hit_high [expr {$south_y + $expander_height - 84.0 - $macro_halo}]
+set_io_pin_constraint -region left:$hit_low-$hit_high -pin_names \
+    [concat hit_valid [bus_ports hit_data] hit_ready]
+
+# Feature stream, clk_score and its reset on the east edge beside the spine
+set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names \
+    [concat feat_valid [bus_ports feat_data] feat_last feat_status feat_ready]
+set score_y [snap [expr {$spine_low + 4.0}] 0.048]
+place_pin -pin_name clk_score -layer M4 -location [list $width [expr {$score_y + 0.012}]] -force_to_die_boundary
+place_pin -pin_name rst_score_n -layer M4 -location [list $width [expr {$score_y + 0.972}]] -force_to_die_boundary
+
+# clk_core and its reset at the mouth of the channel between the expander
+# and slice 2, about a slice height below the spine
+set channel_x [snap [expr {$expander_x + $expander_width + $channel / 2}] 0.048]
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$channel_x + 0.012}] 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$channel_x + 0.972}] 0] -force_to_die_boundary
+
+# Test on the south edge, each partition's bits below it. A north slice's
+# chains run over its south neighbour on M7 to its ports at the spine.
+proc scan_bits {from to} {
+    set names {}
+    for {set bit $from} {$bit <= $to} {incr bit} {
+        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    return $names
+}
+set_io_pin_constraint -region bottom:$expander_x-[expr {$expander_x + $expander_width - 4.0}] \
+    -pin_names [scan_bits 16 31]
+set_io_pin_constraint -region bottom:[expr {$west_slice_x + 4.0}]-[expr {$west_slice_x + $slice_width}] \
+    -pin_names [concat scan_en test_mode [scan_bits 0 15] [scan_bits 32 63] [scan_bits 96 127]]
+set_io_pin_constraint -region bottom:$east_slice_x-[expr {$east_slice_x + $slice_width}] \
+    -pin_names [concat [scan_bits 64 95] [scan_bits 128 159]]
+
+place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -min_distance 2 -min_distance_in_tracks
+
+# Spine outline for the checks
+set spine [list $spine_west $spine_low $spine_east $spine_high]

@@ -1,0 +1,45 @@
+# Top level: spine logic, FIFO and the five partitions
+
+set design rfe_top
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/rfe_top/synth/1_synth.v"}]
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$root/constraints/rfe_top.func.sdc"}]
+set macro_masters {fakeregfile_128x64}
+set block_views {expander slice}
+
+# Floorplan
+set macro_halo 2.0
+set pin_vertical_layers {M5}
+# Side pins stay off M6, which carries the top's straps in the channels.
+set pin_horizontal_layers {M4}
+
+# Routing
+# Over the partitions only M7 is free, since their abstracts block M1 to M6.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# Cells
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG*
+              DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+# Only the spine's own chains are stitched here. The partitions' chains run
+# from their own ports, which the RTL wires to the top's scan bits.
+set scan_chains [package_value SPINE_SCAN_CHAINS]
+set scan_port_offset 0
+set scan_max_length 400
+set scan_buffer BUFx2_ASAP7_75t_R
+set async_inputs {rst_core_n rst_score_n}
+set sync_patterns {}
+
+# Placement
+set place_density 0.55
+set setup_margin 0.0
+set hold_margin 0.010
+
+# Power
+# M7 straps at this pitch leave about nine in ten M7 tracks over slice 1 for
+# the feature wires that a later revision takes north.
+set m7_pitch 10.8
