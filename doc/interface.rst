@@ -263,11 +263,13 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - Reset
      - Effect
    * - ``rst_core_n`` alone
-     - Hit words in the block, open documents and histograms not yet written are dropped. Records already written into the FIFO are kept and sent. The counters return to 0. The expansion tables keep their contents. After release every bank writes zero to all its rows, and ``hit_ready`` rises 160 cycles after the release.
+     - Hit words in the block, open documents and histograms not yet written are dropped. Records already written into the FIFO are kept and sent. The counters return to 0. The expansion tables keep their contents, but a table write in flight at the reset may or may not land, so tables written in the last 16 cycles before the reset must be written again. After release every bank writes zero to all its rows, and ``hit_ready`` rises 160 cycles after the release.
    * - ``rst_score_n`` alone
      - The beat on the port is withdrawn. Records written into the FIFO before the reset are dropped, and those written after it are sent. The core side waits with its readout until the reset has been released and the FIFO has been seen empty, so no record is split.
    * - both
      - The whole block restarts. The FIFO is empty.
+
+Two resets that overlap must overlap by at least the minimum length. A shorter overlap is neither a reset alone nor both together, and is not allowed.
 
 A record that has started on the port is never cut by a core reset. A record whose last beat is written into the FIFO within a few cycles of a score reset may be either dropped or sent whole. Every record that leaves the port is whole and equal to the one the input words give.
 
