@@ -161,13 +161,18 @@ module rfe_tb;
 
   // Clocks
 
+  realtime core_edge_at = 0.0;
+  realtime score_edge_at = 0.0;
+
   initial begin
     real high_ns;
     core_period_ns = 0.7407;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(core_period_ns - high_ns) clk_core = 1'b1;
+      #(core_period_ns - high_ns);
+      core_edge_at = $realtime;
+      clk_core = 1'b1;
       #(high_ns) clk_core = 1'b0;
     end
   end
@@ -175,10 +180,21 @@ module rfe_tb;
   initial begin
     #0.123;
     forever begin
-      #0.455 clk_score = 1'b1;
+      #0.455;
+      score_edge_at = $realtime;
+      clk_score = 1'b1;
       #0.454 clk_score = 1'b0;
     end
   end
+
+  // true within 2 ps of a rising edge of either clock, past or next
+  function automatic bit near_edge();
+    realtime core_since;
+    realtime score_since;
+    core_since = $realtime - core_edge_at;
+    score_since = $realtime - score_edge_at;
+    return core_since < 0.002 || core_period_ns - core_since < 0.003 || score_since < 0.002 || SCORE_PERIOD_NS - score_since < 0.003;
+  endfunction
 
   initial begin
     while ($realtime < deadline_ns) begin
@@ -407,9 +423,15 @@ module rfe_tb;
 
   // A word always waits through a core reset, so that the first cycle with
   // hit_ready high carries an access.
+  // A reset that falls in the time step of a clock edge has no defined order
+  // against that edge here, and in silicon it is a recovery race, so the
+  // assertion is moved 3 ps off any rising edge of either clock.
   task automatic reset_pulse(bit core, bit score);
     if (core && send_queue.size() == 0 && !presenting) begin
       send(status_request());
+    end
+    while (near_edge()) begin
+      #0.003;
     end
     if (core) begin
       rst_core_n = 1'b0;

@@ -9,9 +9,8 @@ BENCH_FILES := tb/rfe_cell_models.v model/rfe_model.sv tb/rfe_stimulus_pkg.sv tb
 BENCH_DATA := tests/cases/distance.hex tests/cases/protocol.hex
 
 # one entry a run, commas between plusargs
-BENCH_RUNS := test=workload,seed=1 test=random,seed=1 test=config,seed=2 test=lane_stream,seed=1 \
-	test=collide,seed=1 test=directed,seed=1 test=bins,seed=1 test=slots,seed=1 test=protocol,seed=1 \
-	test=reset_core,seed=3 test=reset_score,seed=4 test=reset_both,seed=5
+BENCH_RUNS := test=workload,seed=1 test=random,seed=2 test=config,seed=3 test=lane_stream test=collide \
+	test=directed test=bins test=slots test=protocol test=reset_core,seed=4 test=reset_score,seed=5 test=reset_both,seed=6
 BENCH_PERIOD_NS := 0.7407
 
 $(BENCH_BUILD)/obj/Vrfe_tb: $(BENCH_RTL) $(BENCH_FILES)
