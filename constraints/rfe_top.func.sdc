@@ -40,9 +40,28 @@ set_input_delay {*}$score -max 409.1 [get_ports feat_ready]
 set_input_delay {*}$score -min 0 [get_ports feat_ready]
 
 # Test, south edge
-set_input_delay {*}$core -max 296.3 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 296.3 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Spine chains 21 to 23 hold the clk_score flops, every other chain clk_core.
+set score_chains {21 22 23}
+set core_scan_in {}
+set core_scan_out {}
+set score_scan_in {}
+set score_scan_out {}
+for {set chain 0} {$chain < 168} {incr chain} {
+  if {$chain in $score_chains} {
+    lappend score_scan_in "scan_in\[$chain\]"
+    lappend score_scan_out "scan_out\[$chain\]"
+  } else {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core -max 296.3 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_output_delay {*}$core -max 296.3 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$score -max 363.6 [get_ports $score_scan_in]
+set_input_delay {*}$score -min 0 [get_ports $score_scan_in]
+set_output_delay {*}$score -max 363.6 [get_ports $score_scan_out]
+set_output_delay {*}$score -min 0 [get_ports $score_scan_out]
 
 source constraints/rfe_top_crossings.sdc

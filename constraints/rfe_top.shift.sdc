@@ -25,8 +25,27 @@ set core [at_mean_arrival clk_core]
 set score [at_mean_arrival clk_score]
 
 # Every clocked port at 40% of the shift period
-set core_inputs [get_ports {hit_valid hit_data[*] scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {hit_ready scan_out[*]}]
+# Spine chains 21 to 23 hold the clk_score flops, every other chain clk_core.
+set score_chains {21 22 23}
+set core_scan_in {}
+set core_scan_out {}
+set score_scan_in {}
+set score_scan_out {}
+for {set chain 0} {$chain < 168} {incr chain} {
+  if {$chain in $score_chains} {
+    lappend score_scan_in "scan_in\[$chain\]"
+    lappend score_scan_out "scan_out\[$chain\]"
+  } else {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set core_inputs [get_ports [concat hit_valid hit_data[*] scan_en test_mode $core_scan_in]]
+set core_outputs [get_ports [concat hit_ready $core_scan_out]]
+set_input_delay {*}$score -max 2000 [get_ports $score_scan_in]
+set_input_delay {*}$score -min 0 [get_ports $score_scan_in]
+set_output_delay {*}$score -max 2000 [get_ports $score_scan_out]
+set_output_delay {*}$score -min 0 [get_ports $score_scan_out]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs

@@ -88,12 +88,12 @@ Ports
      - test mode, 0 in functional mode
    * - ``scan_in``
      - in
-     - 160
+     - 168
      - shift
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 160
+     - 168
      - shift
      - scan chain outputs
 
@@ -276,4 +276,4 @@ A record that has started on the port is never cut by a core reset. A record who
 Test
 ----
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both are 1, both clocks run at 5 ns, and the 160 chains shift from ``scan_in`` to ``scan_out``. In test mode the reset synchronizers pass ``rst_core_n`` and ``rst_score_n`` straight through.
+In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both are 1, both clocks run at 5 ns, and the 168 chains shift from ``scan_in`` to ``scan_out``. In test mode the reset synchronizers pass ``rst_core_n`` and ``rst_score_n`` straight through.

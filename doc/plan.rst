@@ -175,15 +175,20 @@ In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 5 ns. C
    * - Level
      - Chains
      - Top ``scan_in`` bits
-   * - spine
-     - 16
-     - [15:0]
+   * - spine, ``clk_core``
+     - 21
+     - [20:0]
+   * - spine, ``clk_score``
+     - 3
+     - [23:21]
    * - ``u_expander``
      - 16
-     - [31:16]
+     - [39:24]
    * - ``u_slice0`` to ``u_slice3``
      - 32 each
-     - [32s+63:32s+32]
+     - [32s+71:32s+40]
+
+The spine holds about 7,500 ``clk_core`` and 1,100 ``clk_score`` flops, so it needs 24 chains to keep each within 400 flops (first top placement: 16 chains gave 535). The chains are shared between the domains in proportion to their flops, and the constraints give chains 21 to 23 the ``clk_score`` budgets.
 
 Power
 -----

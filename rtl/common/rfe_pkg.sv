@@ -15,7 +15,7 @@ package rfe_pkg;
   // scan chains per level
   localparam int SLICE_SCAN_CHAINS = 32;
   localparam int EXPANDER_SCAN_CHAINS = 16;
-  localparam int SPINE_SCAN_CHAINS = 16;
+  localparam int SPINE_SCAN_CHAINS = 24;
   localparam int TOP_SCAN_CHAINS = SPINE_SCAN_CHAINS + EXPANDER_SCAN_CHAINS + NUM_SLICES * SLICE_SCAN_CHAINS;
 
   // input word kinds, hit_data[127:126]
