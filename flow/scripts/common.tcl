@@ -79,9 +79,15 @@ proc apply_dont_use {} {
 }
 
 # Database of a stage
+# Behind the tree, the port delays count from the clock's mean arrival at
+# the registers, which the constraints' helper finds once the tree is built.
 proc load_stage {stage {corners {slow fast}}} {
     read_libraries $corners
     read_db $::build/$stage.odb
+    if {[string index $stage 0] >= 5} {
+        set ::clock_tree_built 1
+        set_propagated_clock [all_clocks]
+    }
     read_constraints
     apply_dont_use
 }

@@ -247,8 +247,10 @@ proc stitch_chains {total offset max_length} {
     foreach {domain count} $order {
         set flops [dict get $domains $domain]
         set share [dict get $shares $domain]
+        # Longer chains are still stitched, so that placement goes on, and
+        # the floorplan check fails on them.
         if {[llength $flops] > $share * $max_length} {
-            error "$domain: [llength $flops] flops do not fit $share chains of $max_length"
+            puts "warning: $domain: [llength $flops] flops do not fit $share chains of $max_length"
         }
         foreach ordered [order_chains $flops $share] {
             lappend chains [list $domain $ordered]
