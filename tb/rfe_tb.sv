@@ -126,19 +126,24 @@ module rfe_tb;
 
   // Reporting
 
+  function automatic void note_error(string text);
+    errors++;
+    $display("%0.3f ns error: %s", $realtime, text);
+  endfunction
+
   function automatic void finish_run();
     if (finishing) begin
       return;
     end
     finishing = 1'b1;
     if (model.owed_count() > 0) begin
-      fail($sformatf("%0d expected records never arrived, the first is %s", model.owed_count(), model.first_owed()));
+      note_error($sformatf("%0d expected records never arrived, the first is %s", model.owed_count(), model.first_owed()));
     end
     if (beats.size() > 0) begin
-      fail($sformatf("a record was left unfinished on the port after %0d beats", beats.size()));
+      note_error($sformatf("a record was left unfinished on the port after %0d beats", beats.size()));
     end
     if (send_queue.size() > 0 || presenting) begin
-      fail($sformatf("%0d words were never accepted", send_queue.size() + int'(presenting)));
+      note_error($sformatf("%0d words were never accepted", send_queue.size() + int'(presenting)));
     end
     $display("summary: test %s seed %0d, %0d words and %0d hits accepted, %0d records matched, %0d dropped by resets, %0d cut by score resets, %0d core and %0d score resets, hit_ready last rose %0d cycles after a core reset, %0d clk_core cycles",
              test_name, seed, words_accepted, hits_accepted, model.matched_count, model.dropped_count, cut_records, core_resets, score_resets, last_ready_rise, core_cycle);
@@ -152,8 +157,7 @@ module rfe_tb;
   endfunction
 
   function automatic void fail(string text);
-    errors++;
-    $display("%0.3f ns error: %s", $realtime, text);
+    note_error(text);
     if (errors >= ERROR_LIMIT) begin
       finish_run();
     end
