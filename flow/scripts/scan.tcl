@@ -184,6 +184,8 @@ proc input_port_net {name} {
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
         $bterm connect $net
+    } elseif {[llength [$net getITerms]] > 0} {
+        error "$name already drives [llength [$net getITerms]] pins: the netlist and rfe_pkg disagree on the scan ports"
     }
     return $net
 }

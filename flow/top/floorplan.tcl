@@ -94,12 +94,20 @@ proc scan_bits {from to} {
     }
     return $names
 }
+set spine_chains [package_value SPINE_SCAN_CHAINS]
+set expander_chains [package_value EXPANDER_SCAN_CHAINS]
+set slice_chains [package_value SLICE_SCAN_CHAINS]
+set first_slice_bit [expr {$spine_chains + $expander_chains}]
+proc slice_bits {slice} {
+    set first [expr {$::first_slice_bit + $slice * $::slice_chains}]
+    return [scan_bits $first [expr {$first + $::slice_chains - 1}]]
+}
 set_io_pin_constraint -region bottom:$expander_x-[expr {$expander_x + $expander_width - 4.0}] \
-    -pin_names [scan_bits 16 31]
+    -pin_names [scan_bits $spine_chains [expr {$first_slice_bit - 1}]]
 set_io_pin_constraint -region bottom:[expr {$west_slice_x + 4.0}]-[expr {$west_slice_x + $slice_width}] \
-    -pin_names [concat scan_en test_mode [scan_bits 0 15] [scan_bits 32 63] [scan_bits 96 127]]
+    -pin_names [concat scan_en test_mode [scan_bits 0 [expr {$spine_chains - 1}]] [slice_bits 0] [slice_bits 2]]
 set_io_pin_constraint -region bottom:$east_slice_x-[expr {$east_slice_x + $slice_width}] \
-    -pin_names [concat [scan_bits 64 95] [scan_bits 128 159]]
+    -pin_names [concat [slice_bits 1] [slice_bits 3]]
 
 place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -min_distance 2 -min_distance_in_tracks
 
