@@ -111,6 +111,11 @@ module rfe_xcheck_tb;
   endtask
 
   initial begin
+    // The design's assertions are disabled by its clocked resets, which are
+    // unknown or random until the first edges of the pin reset have passed
+    // the synchronizers. They are switched on once reset has acted.
+    $assertoff;
+
     // both resets of the minimum length from an unknown state
     #0.05;
     rst_core_n = 1'b0;
@@ -121,8 +126,11 @@ module rfe_xcheck_tb;
     core_checked = 1'b1;
     score_checked = 1'b1;
 
+    repeat (4) @(posedge clk_core);
+    $asserton;
+
     // a table row, one document that uses it, and a status request
-    repeat (170) @(posedge clk_core);
+    repeat (166) @(posedge clk_core);
     send({2'd1, 117'd0, 1'b0, 8'h01});
     send({1'b1, 3'd0, 2'd0, 10'h155, 16'd9, 96'd0});
     send({2'd1, 117'd0, 1'b1, 8'h01});
