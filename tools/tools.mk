@@ -6,6 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 GATESYN ?= gatesyn
+# place and route for the layout flow, which keeps to OpenROAD's commands
+PNR := laypnr
 EQCHECK ?= eqcheck
 TCLSH ?= tclsh
 
