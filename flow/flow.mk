@@ -25,7 +25,7 @@ level_constraints = constraints/rfe_$(1).func.sdc constraints/rfe_common.sdc \
 	$(if $(filter top,$(1)),constraints/rfe_top_crossings.sdc)
 level_common = $(SCRIPTS)/common.tcl $(FLOW_DIR)/$(1)/settings.tcl rtl/common/rfe_pkg.sv \
 	$(call level_constraints,$(1))
-partition_views = $(foreach part,$(FLOW_PARTITIONS),$(addprefix $(call layout_dir,$(part))/rfe_$(part),.lef _slow.lib _fast.lib))
+partition_views = $(foreach part,$(FLOW_PARTITIONS),$(addprefix $(call layout_dir,$(part))/rfe_$(part),.lef _slow.lib _fast.lib _typical.lib))
 
 .PHONY: FORCE
 FORCE:
@@ -129,8 +129,10 @@ $(call layout_dir,$(1))/rfe_$(1)_slow.lib: $(call layout_dir,$(1))/.views.stamp
 	$$(call session,$(1),views,views_slow,VIEW_STAGE=4_place VIEW_CORNER=slow)
 $(call layout_dir,$(1))/rfe_$(1)_fast.lib: $(call layout_dir,$(1))/.views.stamp
 	$$(call session,$(1),views,views_fast,VIEW_STAGE=4_place VIEW_CORNER=fast)
+$(call layout_dir,$(1))/rfe_$(1)_typical.lib: $(call layout_dir,$(1))/.views.stamp
+	$$(call session,$(1),views,views_typical,VIEW_STAGE=4_place VIEW_CORNER=typical)
 .PHONY: $(1)-views
-$(1)-views: $(addprefix $(call layout_dir,$(1))/rfe_$(1),.lef _slow.lib _fast.lib)
+$(1)-views: $(addprefix $(call layout_dir,$(1))/rfe_$(1),.lef _slow.lib _fast.lib _typical.lib)
 endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call view_rules,$(level))))
 

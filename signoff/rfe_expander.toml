@@ -28,3 +28,41 @@ reason = "scan flops and chains are put in by the layout flow after the floorpla
 scheme = "reset"
 from = ["rst_core_async_n"]
 reason = "the asynchronously asserted core reset clears only the hit_ready pin flop"
+
+[[timing.port]]
+name = ["hit_valid", "hit_data*", "hit_ready"]
+modes = ["func"]
+input_ns = [0, 0.3926]
+output_ns = [0, 0.3778]
+
+[[timing.port]]
+name = ["lane_valid*", "lane_bin*", "lane_weight*", "lane_slot*", "lane_close", "stat_valid", "stat_data*"]
+modes = ["func"]
+output_ns = [0, 0.2222]
+
+[[timing.port]]
+name = ["lane_credit*", "stat_credit", "slot_release_valid", "slot_release_id*"]
+modes = ["func"]
+input_ns = [0, 0.5185]
+
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0, 0.5926]
+
+[[timing.port]]
+name = ["scan_*", "test_*"]
+modes = ["func"]
+input_ns = [0, 0.2963]
+output_ns = [0, 0.2963]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

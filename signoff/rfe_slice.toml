@@ -23,3 +23,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after the floorplan and the first global placement"
+
+[[timing.port]]
+name = ["inc_valid*", "inc_data*", "inc_credit*"]
+modes = ["func"]
+input_ns = [0, 0.3333]
+output_ns = [0, 0.2963]
+
+[[timing.port]]
+name = ["ro_req_valid", "ro_req_slot*", "ro_req_beat*", "ro_data_valid", "ro_data*", "drain_valid", "drain_slot*"]
+modes = ["func"]
+input_ns = [0, 0.4815]
+output_ns = [0, 0.4815]
+
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0, 0.5926]
+
+[[timing.port]]
+name = ["scan_*", "test_*"]
+modes = ["func"]
+input_ns = [0, 0.2963]
+output_ns = [0, 0.2963]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

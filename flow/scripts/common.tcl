@@ -32,7 +32,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 proc read_libraries {{corners {slow fast}}} {
     define_corners {*}$corners
     foreach corner $corners {
-        set tag [dict get {slow SS fast FF} $corner]
+        set tag [dict get {slow SS fast FF typical TT} $corner]
         foreach flavour {LVT RVT SLVT} {
             foreach group {AO INVBUF OA SIMPLE SEQ} {
                 read_liberty -corner $corner \
