@@ -195,6 +195,149 @@ Power
 
 Static IR drop is held within 3% per rail. Since the drops of the levels add, it is shared out as 1.0% for the top and 2.0% for each partition. The analysis takes 1.0 mW for each bank SRAM, 1.4 mW for each table SRAM and 0.8 mW for each FIFO SRAM. Partitions route on M1 to M6 with their supply pins on M6 straps, and M5 straps over every SRAM reach its M4 supply pins. The top routes on M1 to M7, and only on M7 over the partitions. Its M7 straps are its supply pins and join the partitions' M6 straps. SLVT cells stay under 25% at each level.
 
+Sizes
+-----
+
+The first synthesis of each level (run 001 in runs/) measured the cells below, at the slow corner with every register kept. The slice was also synthesized with four banks for the choice of the sizing parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Registers
+     - Placed cells
+   * - ``rfe_slice``, 8 banks
+     - 60,000
+     - 27,740
+     - 5,851
+     - 29,759
+   * - ``rfe_slice``, 4 banks
+     - 
+     - 15,908
+     - 3,498
+     - not placed
+   * - ``rfe_expander``
+     - 30,000
+     - 13,755
+     - 4,101
+     - 14,931
+   * - ``rfe_top`` own logic
+     - 24,000
+     - 27,311
+     - 8,592
+     - 32,355
+   * - block, four slices
+     - 295,000
+     - 152,026
+     -
+     - 166,322
+
+The bin mapping allows four or eight banks per slice, and eight comes nearest to the planned 60,000 cells, so ``NUM_BANKS`` is 8. The slice and the expander came out at about half of their estimates and the top's own logic 14% above its estimate, so the plan's sizes are corrected to the measured ones: about 30,000 placed cells per slice, 15,000 for the expander and 32,000 for the top's own logic, 166,000 in all. The design was neither padded nor cut to meet the estimates.
+
+The outlines follow from the measured cell area. With C the synthesized cell area, S the growth from swapping each flop for its scan twin (0.0729 um2 per flop) and M the SRAM area, a partition's area is (C + S + M) divided by its utilization. The spine is 14 + 30 + 6 = 50 um high (the keep-out with its south and north channels). The die is 2 x 4 + 2 H + 50 high, where H is the slice height, and the slice height is chosen to make the die 1.6 times as wide as it is high. The expander takes the full height between the edge channels. Heights snap to 0.27 um rows and widths to 0.054 um sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area (um2)
+     - Scan growth (um2)
+     - SRAM area (um2)
+     - Utilization
+     - Outline (um)
+     - Area (um2)
+   * - ``rfe_slice``
+     - 3,925.4
+     - 426.5
+     - 2,247.2
+     - 62%
+     - 138.83 x 76.68
+     - 10,646
+   * - ``rfe_expander``
+     - 2,147.1
+     - 298.9
+     - 2,809.0
+     - 64%
+     - 40.39 x 203.31
+     - 8,212
+   * - ``rfe_top``
+     -
+     -
+     -
+     -
+     - 339.01 x 211.68
+     - 71,762
+
+The die is 1.60 times as wide as it is high. The spine is about 284 x 50 um, and the keep-out lies at (96.0, 94.7) to (136.0, 124.7).
+
+Partition port budgets
+----------------------
+
+Every partition port is registered on both sides, so a boundary path is a pin flop, a wire and a pin flop. We take buffered wire at 0.8 ps/um at the slow corner, 100 ps for the launching flop with its port buffer, 70 ps for the capturing side, and the 120 ps skew and 22.3 ps uncertainty. The budget is the delay outside the partition, as a share of the 740.7 ps period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Longest wire (um)
+     - Outside (ps)
+     - Budget (ps)
+     - Share
+   * - expander lanes and status records out
+     - 20
+     - 206
+     - 222.2
+     - 30%
+   * - credits and slot release into the expander
+     - 330
+     - 484
+     - 518.5
+     - 70%
+   * - hit input into the expander
+     - 4
+     - 388
+     - 392.6
+     - 53%
+   * - ``hit_ready`` out of the expander
+     - 4
+     - 373
+     - 377.8
+     - 51%
+   * - increments into a slice
+     - 100
+     - 300
+     - 333.3
+     - 45%
+   * - credits out of a slice
+     - 100
+     - 270
+     - 296.3
+     - 40%
+   * - readout requests into a slice
+     - 300
+     - 460
+     - 481.5
+     - 65%
+   * - readout data and drain out of a slice
+     - 330
+     - 454
+     - 481.5
+     - 65%
+   * - synchronous reset into a partition
+     - 425
+     - 560
+     - 592.6
+     - 80%
+   * - test ports
+     -
+     -
+     - 296.3
+     - 40%
+
+The hit ports already carry the ECO's tighter budgets (52% in, 50% out at the top), so the ECO needs no change inside the expander. In scan shift every port has 40% of 5 ns.
+
 Floorplan
 ---------
 
