@@ -63,7 +63,11 @@ if {[catch {exec {*}$command {*}$files 2>@stderr} message]} {
 set netlist_file [open [dict get $options -netlist]]
 set netlist [read $netlist_file]
 close $netlist_file
-set start [string first "module $top\(" $netlist]
+if {[regexp -indices "module\\s+$top\\s*\\(" $netlist match]} {
+    set start [lindex $match 0]
+} else {
+    set start -1
+}
 if {$start < 0} {
     puts stderr "eqcheck_job: no module $top in [dict get $options -netlist]"
     exit 1
