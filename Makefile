@@ -12,7 +12,7 @@ include flow/flow.mk
 
 LEVEL_NAMES := slice expander top
 
-.PHONY: help test function early-all check-all place-all eqcheck-all
+.PHONY: help test layout function early-all check-all place-all eqcheck-all
 
 help:
 	@echo "make test        what CI runs: bench, mutants, layout through placement, early sign-off, floorplan check, equivalence"
@@ -37,11 +37,32 @@ early-all:
 	signoff run signoff/rfe_expander.toml --early $(BUILD)/rfe_expander/layout/4_place.def --out $(BUILD)/signoff-early/rfe_expander
 	signoff run signoff/rfe_top.toml --early $(BUILD)/rfe_top/layout/4_place.def --out $(BUILD)/signoff-early/rfe_top
 
-eqcheck-all: eqcheck-rfe_slice eqcheck-rfe_expander eqcheck-rfe_top
+# The last netlist of each level's flow against its RTL
+eqcheck-all:
+	$(MAKE) eqcheck-rfe_slice EQ_NETLIST=$(BUILD)/rfe_slice/layout/4_place.v
+	$(MAKE) eqcheck-rfe_expander EQ_NETLIST=$(BUILD)/rfe_expander/layout/4_place.v
+	$(MAKE) eqcheck-rfe_top EQ_NETLIST=$(BUILD)/rfe_top/layout/4_place.v
 
-test: function xcheck
+# Every step runs even when an earlier one fails; the last line counts them.
+TEST_STEPS := function xcheck layout check-all early-all eqcheck-all
+
+layout:
 	$(MAKE) -j2 slice-place expander-place
 	$(MAKE) top-place
-	$(MAKE) check-all
-	$(MAKE) early-all
-	$(MAKE) eqcheck-all
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+	  else failed=$$((failed + 1)); verdict=FAILED; fi; \
+	  echo "test: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The README's picture, made from the placed top
+.PHONY: readme-image
+readme-image: $(BUILD)/rfe_top/layout/4_place.def flow/scripts/image.tcl
+	LEVEL=top IMAGE_DEF=$< IMAGE_OUT=doc/images/rfe_top_placed.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/scripts/image.tcl > $(BUILD)/readme_image.log 2>&1 || { tail -n 20 $(BUILD)/readme_image.log; exit 1; }

@@ -9,4 +9,5 @@ gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1600 [file normalize $::env(IMAGE_OUT)]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width [file normalize $::env(IMAGE_OUT)]
