@@ -175,7 +175,7 @@ Each hit is turned into up to eight increments, one per lane. The table row is {
    * - [31]
      - valid
 
-The lane's bin is the base plus the selected 4-bit offset, modulo 1,024. A lane whose record is not valid sends nothing. The tables are not cleared by reset and must be written before hits use them.
+The lane's bin is the base plus the selected 4-bit offset, modulo 1,024. A lane whose record is not valid sends nothing. A hit whose eight records are all invalid sends nothing but is still counted, and if it is the last hit of its document it still closes the document. The tables are not cleared by reset and must be written before hits use them.
 
 The position bucket is the bit length of the position, at most 15: position 0 gives 0, 1 gives 1, 2 and 3 give 2, 4 to 7 give 3, and every position of 16,384 or more gives 15.
 
@@ -263,7 +263,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - Reset
      - Effect
    * - ``rst_core_n`` alone
-     - Hit words in the block, open documents and histograms not yet written are dropped. Records already written into the FIFO are kept and sent. The counters return to 0. The expansion tables keep their contents, but a table write in flight at the reset may or may not land, so tables written in the last 16 cycles before the reset must be written again. After release every bank writes zero to all its rows, and ``hit_ready`` rises 160 cycles after the release.
+     - Hit words in the block, open documents and histograms not yet written are dropped. Records already written into the FIFO are kept and sent. The counters return to 0. The expansion tables keep their contents, but a table write in flight at the reset may or may not land, so tables written in the last 16 cycles before the reset must be written again. After release every bank writes zero to all its rows, and ``hit_ready`` rises 163 ``clk_core`` cycles after the first edge that samples ``rst_core_n`` high (three cycles of synchronizer and partition pin register, then 160 cycles of bank clearing).
    * - ``rst_score_n`` alone
      - The beat on the port is withdrawn. Records written into the FIFO before the reset are dropped, and those written after it are sent. The core side waits with its readout until the reset has been released and the FIFO has been seen empty, so no record is split.
    * - both
