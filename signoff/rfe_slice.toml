@@ -57,3 +57,10 @@ output_pct = [0, 40]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The project's floorplan check must catch a bank turned with its pins away from its logic.
+[[fault]]
+name = "bank_pins_to_die_edge"
+build = "sed -i '0,/u_ram.u_ram fakeregfile_128x64 + FIXED ( \\([0-9]*\\) 0 ) FN/s//u_ram.u_ram fakeregfile_128x64 + FIXED ( \\1 0 ) N/' build/rfe_slice/layout/4_place.def"
+command = "make slice-check"
+says = "faces the die's edge"
