@@ -76,7 +76,12 @@ set end [string first "endmodule" $netlist $start]
 set body [string range $netlist $start $end]
 foreach port [dict get $options -scan_outputs] {
     set found 0
-    incr found [regsub "(\\(|,)(\\s*)${port}(\\s*)(,|\\))" $body {\1\2\3\4} body]
+    # the port and the comma before it, or after it when it comes first
+    set listed [regsub ",\\s*${port}(\\s*)(,|\\))" $body {\1\2} body]
+    if {!$listed} {
+        set listed [regsub "\\((\\s*)${port}\\s*," $body {(\1} body]
+    }
+    incr found $listed
     incr found [regsub "\n(\\s*)output(\\s+\\\[\[0-9:\]+\\\])?(\\s+)${port};" $body "\n\\1wire\\2\\3${port};" body]
     if {$found != 2} {
         puts stderr "eqcheck_job: port $port of $top not found in the netlist"
