@@ -8,6 +8,8 @@ export FLOW_HOME
 GATESYN ?= gatesyn
 # place and route for the layout flow, which keeps to OpenROAD's commands
 PNR := laypnr
+# its own options for the flow's stages
+export PNR_HOOKS := $(abspath $(TOOLS_DIR)/pnr_hooks.tcl)
 EQCHECK ?= eqcheck
 TCLSH ?= tclsh
 
@@ -50,8 +52,8 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth/1_synth.v
 # EQ_NETLIST names another netlist of the level, such as the routed one.
 EQ_NETLIST ?=
 
-.PHONY: $(addprefix eqcheck-,$(LEVELS))
-$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(BUILD)/%/synth/1_synth.v
+.PHONY: $(addprefix equiv-,$(LEVELS))
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth/1_synth.v
 	$(TCLSH) $(TOOLS_DIR)/eqcheck_job.tcl \
 	  -top $* \
 	  -files $(BUILD)/$*/synth/files.f \
