@@ -12,7 +12,7 @@ include flow/flow.mk
 
 LEVEL_NAMES := slice expander top
 
-.PHONY: help test layout function early-all check-all place-all eqcheck-all
+.PHONY: help test layout function early-all check-all place-all equiv-all
 
 help:
 	@echo "make test        what CI runs: bench, mutants, layout through placement, early sign-off, floorplan check, equivalence"
@@ -38,13 +38,13 @@ early-all:
 	signoff run signoff/rfe_top.toml --early $(BUILD)/rfe_top/layout/4_place.def --out $(BUILD)/signoff-early/rfe_top
 
 # The last netlist of each level's flow against its RTL
-eqcheck-all:
-	$(MAKE) eqcheck-rfe_slice EQ_NETLIST=$(BUILD)/rfe_slice/layout/4_place.v
-	$(MAKE) eqcheck-rfe_expander EQ_NETLIST=$(BUILD)/rfe_expander/layout/4_place.v
-	$(MAKE) eqcheck-rfe_top EQ_NETLIST=$(BUILD)/rfe_top/layout/4_place.v
+equiv-all:
+	$(MAKE) equiv-rfe_slice EQ_NETLIST=$(BUILD)/rfe_slice/layout/4_place.v
+	$(MAKE) equiv-rfe_expander EQ_NETLIST=$(BUILD)/rfe_expander/layout/4_place.v
+	$(MAKE) equiv-rfe_top EQ_NETLIST=$(BUILD)/rfe_top/layout/4_place.v
 
 # Every step runs even when an earlier one fails; the last line counts them.
-TEST_STEPS := function xcheck layout check-all early-all eqcheck-all
+TEST_STEPS := function xcheck layout check-all early-all equiv-all
 
 layout:
 	$(MAKE) -j2 slice-place expander-place
