@@ -13,6 +13,7 @@ export FLOW_HOME
 PNR ?= openroad
 OPENROAD ?= openroad
 TCLSH ?= tclsh
+KLAYOUT ?= klayout
 FLOW_THREADS ?= 8
 
 FLOW_LEVELS := slice expander top
@@ -24,7 +25,7 @@ level_netlist = $(BUILD)/rfe_$(1)/synth/1_synth.v
 level_constraints = constraints/rfe_$(1).func.sdc constraints/rfe_common.sdc \
 	$(if $(filter top,$(1)),constraints/rfe_top_crossings.sdc)
 level_common = $(SCRIPTS)/common.tcl $(FLOW_DIR)/$(1)/settings.tcl rtl/common/rfe_pkg.sv \
-	$(call level_constraints,$(1))
+	$(call level_constraints,$(1)) $(PNR_HOOKS)
 partition_views = $(foreach part,$(FLOW_PARTITIONS),$(addprefix $(call layout_dir,$(part))/rfe_$(part),.lef _slow.lib _fast.lib _typical.lib))
 
 .PHONY: FORCE
@@ -81,10 +82,17 @@ $(call layout_dir,$(1))/4_place.odb: $(call layout_dir,$(1))/.place.stamp
 $(call layout_dir,$(1))/4_place.def: $(call layout_dir,$(1))/4_place.odb
 	@test -f $$@
 
-$(call layout_dir,$(1))/.cts.stamp: $(call layout_dir,$(1))/4_place.odb $(SCRIPTS)/cts.tcl $(call level_common,$(1)) FORCE
+$(call layout_dir,$(1))/.cts.stamp: $(call layout_dir,$(1))/4_place.odb $(SCRIPTS)/cts.tcl $(call level_common,$(1)) \
+		$(if $(filter top,$(1)),$(partition_views)) FORCE
 	$$(stamp)
-$(call layout_dir,$(1))/5_cts.odb: $(call layout_dir,$(1))/.cts.stamp
-	$$(call session,$(1),cts,5_cts)
+$(call layout_dir,$(1))/5_1_cts.odb: $(call layout_dir,$(1))/.cts.stamp
+	$$(call session,$(1),cts,5_1_cts)
+
+$(call layout_dir,$(1))/.cts_shift.stamp: $(call layout_dir,$(1))/5_1_cts.odb $(SCRIPTS)/cts_shift.tcl \
+		constraints/rfe_$(1).shift.sdc $(call level_common,$(1)) FORCE
+	$$(stamp)
+$(call layout_dir,$(1))/5_cts.odb: $(call layout_dir,$(1))/.cts_shift.stamp
+	$$(call session,$(1),cts_shift,5_2_cts_shift)
 
 $(call layout_dir,$(1))/.route.stamp: $(call layout_dir,$(1))/5_cts.odb $(SCRIPTS)/route.tcl $(call level_common,$(1)) FORCE
 	$$(stamp)
@@ -95,6 +103,17 @@ $(call layout_dir,$(1))/.finish.stamp: $(call layout_dir,$(1))/6_route.odb $(SCR
 	$$(stamp)
 $(call layout_dir,$(1))/7_final.odb: $(call layout_dir,$(1))/.finish.stamp
 	$$(call session,$(1),finish,7_final)
+$(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.v: $(call layout_dir,$(1))/7_final.odb
+	@test -f $$@
+
+# GDS merge, with the partitions' own GDS at the top
+$(call layout_dir,$(1))/.gds.stamp: $(call layout_dir,$(1))/final.def $(SCRIPTS)/gds.py \
+		$(if $(filter top,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(call layout_dir,$(part))/final.gds)) FORCE
+	$$(stamp)
+$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/.gds.stamp
+	$(KLAYOUT) -zz -r $(SCRIPTS)/gds.py -rd def=$(call layout_dir,$(1))/final.def \
+	  -rd layouts=$(call layout_dir,$(1))/final_layouts.txt -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd empty='fake(ram|regfile)_.*' -rd out=$$@ > $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
 
 $(call layout_dir,$(1))/.check.stamp: $(call layout_dir,$(1))/4_place.def $(FLOW_DIR)/check_floorplan.tcl \
 		$(BUILD)/plan/sizes.tcl $(FLOW_DIR)/$(1)/settings.tcl FORCE
@@ -104,7 +123,7 @@ $(call layout_dir,$(1))/check_floorplan.txt: $(call layout_dir,$(1))/.check.stam
 	  > $$@.new 2>&1 || { cat $$@.new; exit 1; }
 	mv $$@.new $$@
 
-.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-check $(1)-early
+.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-check $(1)-early
 $(1)-floorplan: $(call layout_dir,$(1))/1_floorplan.odb
 $(1)-scan: $(call layout_dir,$(1))/2_scan_swap.odb
 $(1)-pdn: $(call layout_dir,$(1))/3_pdn.odb
@@ -112,6 +131,7 @@ $(1)-place: $(call layout_dir,$(1))/4_place.odb
 $(1)-cts: $(call layout_dir,$(1))/5_cts.odb
 $(1)-route: $(call layout_dir,$(1))/6_route.odb
 $(1)-finish: $(call layout_dir,$(1))/7_final.odb
+$(1)-gds: $(call layout_dir,$(1))/final.gds
 $(1)-check: $(call layout_dir,$(1))/check_floorplan.txt
 	@tail -n 1 $$<
 $(1)-early: $(call layout_dir,$(1))/4_place.def
@@ -121,16 +141,16 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition views for the top, one session a corner
 define view_rules
-$(call layout_dir,$(1))/.views.stamp: $(call layout_dir,$(1))/4_place.odb $(SCRIPTS)/views.tcl $(call level_common,$(1)) FORCE
+$(call layout_dir,$(1))/.views.stamp: $(call layout_dir,$(1))/7_final.odb $(SCRIPTS)/views.tcl $(call level_common,$(1)) FORCE
 	$$(stamp)
 $(call layout_dir,$(1))/rfe_$(1).lef: $(call layout_dir,$(1))/.views.stamp
-	$$(call session,$(1),views,views_abstract,VIEW_STAGE=4_place VIEW_CORNER=abstract)
+	$$(call session,$(1),views,views_abstract,VIEW_STAGE=7_final VIEW_CORNER=abstract)
 $(call layout_dir,$(1))/rfe_$(1)_slow.lib: $(call layout_dir,$(1))/.views.stamp
-	$$(call session,$(1),views,views_slow,VIEW_STAGE=4_place VIEW_CORNER=slow)
+	$$(call session,$(1),views,views_slow,VIEW_STAGE=7_final VIEW_CORNER=slow)
 $(call layout_dir,$(1))/rfe_$(1)_fast.lib: $(call layout_dir,$(1))/.views.stamp
-	$$(call session,$(1),views,views_fast,VIEW_STAGE=4_place VIEW_CORNER=fast)
+	$$(call session,$(1),views,views_fast,VIEW_STAGE=7_final VIEW_CORNER=fast)
 $(call layout_dir,$(1))/rfe_$(1)_typical.lib: $(call layout_dir,$(1))/.views.stamp
-	$$(call session,$(1),views,views_typical,VIEW_STAGE=4_place VIEW_CORNER=typical)
+	$$(call session,$(1),views,views_typical,VIEW_STAGE=7_final VIEW_CORNER=typical)
 .PHONY: $(1)-views
 $(1)-views: $(addprefix $(call layout_dir,$(1))/rfe_$(1),.lef _slow.lib _fast.lib _typical.lib)
 endef
@@ -141,7 +161,9 @@ $(BUILD)/rfe_top/layout/top_place.png: $(BUILD)/rfe_top/layout/4_place.def $(SCR
 	LEVEL=top IMAGE_DEF=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(SCRIPTS)/image.tcl \
 	  > $(@D)/image.log 2>&1 || { tail -n 20 $(@D)/image.log; exit 1; }
 
-.PHONY: layout-place layout-check layout-image
+.PHONY: layout-place layout-route layout-gds layout-check layout-image
 layout-place: $(addsuffix -place,$(FLOW_LEVELS))
+layout-route: $(addsuffix -route,$(FLOW_LEVELS))
+layout-gds: $(addsuffix -gds,$(FLOW_LEVELS))
 layout-check: $(addsuffix -check,$(FLOW_LEVELS))
 layout-image: $(BUILD)/rfe_top/layout/top_place.png

@@ -24,6 +24,15 @@ if {[file exists $root/build/plan/sizes.tcl]} {
     source $root/build/plan/sizes.tcl
 }
 
+# Core M5 straps, laid by the grid and kept clear by the pins on M5
+set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
+# Options that only the place-and-route tool of tools/ knows
+set tool_cts_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Libraries at both corners
@@ -48,25 +57,45 @@ proc read_libraries {{corners {slow fast}}} {
     }
 }
 
-proc read_physical {} {
-    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+proc lef_files {} {
+    set files [list $::platform/lef/asap7_tech_1x_201209.lef]
     foreach tag {L R SL} {
-        read_lef $::platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+        lappend files $::platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
     }
     foreach macro $::macro_masters {
-        read_lef $::platform/lef/$macro.lef
+        lappend files $::platform/lef/$macro.lef
     }
     foreach block $::block_views {
-        read_lef $::root/build/rfe_$block/layout/rfe_$block.lef
+        lappend files $::root/build/rfe_$block/layout/rfe_$block.lef
+    }
+    return $files
+}
+
+# Layouts of the cells and blocks, for the GDS merge. The SRAMs have none.
+proc gds_files {} {
+    set files {}
+    foreach tag {L R SL} {
+        lappend files $::platform/gds/asap7sc7p5t_28_${tag}_220121a.gds
+    }
+    foreach block $::block_views {
+        lappend files $::root/build/rfe_$block/layout/final.gds
+    }
+    return $files
+}
+
+proc read_physical {} {
+    foreach file [lef_files] {
+        read_lef $file
     }
 }
 
 # Constraints, derates and wire values
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
+    if {$sdc eq ""} { set sdc $::sdc_func }
     # The constraints name their helper and shared file from the project's root.
     set here [pwd]
     cd $::root
-    read_sdc $::sdc_func
+    read_sdc $sdc
     cd $here
     source $::platform/setRC.tcl
     # Clock nets are routed on M4 to M6, where the platform's single value
@@ -81,14 +110,16 @@ proc apply_dont_use {} {
 # Database of a stage
 # Behind the tree, the port delays count from the clock's mean arrival at
 # the registers, which the constraints' helper finds once the tree is built.
-proc load_stage {stage {corners {slow fast}}} {
+proc load_stage {stage {corners {slow fast}} {sdc ""}} {
     read_libraries $corners
     read_db $::build/$stage.odb
     if {[string index $stage 0] >= 5} {
         set ::clock_tree_built 1
+    }
+    read_constraints $sdc
+    if {[string index $stage 0] >= 5} {
         set_propagated_clock [all_clocks]
     }
-    read_constraints
     apply_dont_use
 }
 

@@ -1,19 +1,113 @@
-# Clock tree and hold repair
+# Clock tree, functional timing and hold repair
 
 source [file dirname [info script]]/common.tcl
 
 load_stage 4_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set start [clock seconds]
+set block [ord::get_db_block]
 
-# Tree of LVT buffers, which also give the flops, on M4 to M6 wire values
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, which
+# clocks them well ahead of their bank's registers. They are hung on a leaf
+# of their registers' tree once it is built.
+set sram_clocks {}
+foreach master $macro_masters {
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter is_clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# Tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    {*}$tool_cts_options
+
+# Each SRAM's clock pins get a buffer of their own beside them, because the
+# pins load about as much as 80 register clock pins. The buffer hangs on the
+# tree of the pins' old net some levels above the leaf of the nearest
+# register. The SRAM inputs need about 50 ps of hold, so the earlier edge
+# saves hold buffers on every write and address pin, and it helps the read
+# path into the bank's D stage.
+proc tree_leaves {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                set out [[[$iterm getInst] findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend nets $out }
+            } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+                lappend leaves $iterm
+            }
+        }
+    }
+    return $leaves
+}
+set groups {}
+foreach item $sram_clocks {
+    lassign $item iterm net_name
+    dict lappend groups [list [[$iterm getInst] getName] $net_name] $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+dict for {key iterms} $groups {
+    lassign $key inst_name net_name
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best {}
+    set best_distance {}
+    foreach leaf [tree_leaves [$block findNet $net_name]] {
+        lassign [[$leaf getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq {}} {
+        error "no register on the tree of $inst_name"
+    }
+    # A tree buffer beyond the reach would bring the edge later, not earlier.
+    set net [$best getNet]
+    for {set level 0} {$level < $sram_clock_lead} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set above [[[$driver getInst] findITerm A] getNet]
+        set source [$above getFirstOutput]
+        if {$source eq "NULL"} break
+        lassign [$source getAvgXY] found sx sy
+        if {(abs($sx - $x) + abs($sy - $y)) / double($dbu) > $sram_clock_reach} break
+        set net $above
+    }
+    set name [string map {[ _ ] _ . _} $inst_name]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$name]
+    set out [odb::dbNet_create $block sram_clk_$name]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach iterm $iterms { $iterm connect $out }
+    $buffer setLocation [expr {$x - 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: $inst_name clock from [$net getName]"
+}
+detailed_placement
+puts "cts: [dict size $groups] SRAM clock buffers"
+
+# Port budgets follow the tree's mean arrival from here on.
 set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reports $build/reports
+report_clock_skew > $reports/cts_tree_skew.rpt
+report_clock_latency > $reports/cts_tree_latency.rpt
+puts "cts tree: [timing_summary]"
 
+# Repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -21,13 +115,12 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-set reports $build/reports
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/cts_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/cts_hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/cts_hold.rpt
 report_clock_skew > $reports/cts_skew.rpt
 set summary [open $reports/cts_summary.txt w]
 puts $summary [timing_summary]
 close $summary
 puts "cts: [expr {[clock seconds] - $start}] s, [timing_summary]"
 
-save_stage 5_cts
+save_stage 5_1_cts

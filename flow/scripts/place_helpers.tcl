@@ -54,6 +54,19 @@ proc place_on_tracks {name master x y orientation direction} {
         set move [expr {-$below}]
     }
     set x [snap $x 0.054]
+    # A west pin edge with an M3 or M5 track just inside it draws the router's
+    # vias into the pins against the macro's own M4 supply shapes. The edge
+    # goes to 0.162 um past a multiple of 0.432 (sites, M3 and M5 tracks all
+    # repeat there), where every bank routed clean.
+    if {$orientation in {R0 MX}} {
+        set period 0.432
+        set phase 0.162
+        set past [expr {$x - floor($x / $period + 1e-6) * $period}]
+        if {abs($past - $phase) > 1e-6} {
+            set x [expr {$x + $phase - $past + ($past > $phase ? $period : 0)}]
+        }
+        set x [expr {round($x * 1000) / 1000.0}]
+    }
     set y [expr {round(($y + $move) * 1000) / 1000.0}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     return [list $x $y]
@@ -105,4 +118,17 @@ proc cut_rows_over {box} {
 
 proc up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Stretches of an edge under the core's M5 straps, closed to pins on M5
+proc strap_exclusions {edge length} {
+    dict with ::m5_straps {
+        set exclusions {}
+        for {set start $offset} {$start < $length} {set start [expr {$start + $pitch}]} {
+            set from [expr {max(0.0, $start - 0.2)}]
+            set to [expr {min($length, $start + 2 * $width + $spacing + 0.2)}]
+            lappend exclusions -exclude $edge:$from-$to
+        }
+    }
+    return $exclusions
 }

@@ -22,8 +22,9 @@ load_stage $stage $corner
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 
-if {$stage ne "4_place"} {
-    set_propagated_clock [all_clocks]
+if {[string index $stage 0] >= 6} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib

@@ -52,4 +52,5 @@ set_io_pin_constraint -region top:$edge_readout-$slice_width -pin_names \
 set centre [snap [expr {$slice_width / 2}] 0.048]
 place_pin -pin_name clk_core -layer M5 -location [list [expr {$centre + 0.012}] $slice_height] -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$centre + 0.972}] $slice_height] -force_to_die_boundary
-place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -min_distance 2 -min_distance_in_tracks \
+    {*}[strap_exclusions top $slice_width]

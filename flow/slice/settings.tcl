@@ -3,6 +3,7 @@
 set design rfe_slice
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/rfe_slice/synth/1_synth.v"}]
 set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$root/constraints/rfe_slice.func.sdc"}]
+set sdc_shift $root/constraints/rfe_slice.shift.sdc
 set macro_masters {fakeregfile_128x64}
 set block_views {}
 
@@ -33,6 +34,26 @@ set scan_max_length 400
 set scan_buffer BUFx2_ASAP7_75t_R
 set async_inputs {}
 set sync_patterns {}
+
+# Clock tree
+# The clocks check holds port registers within 30 ps of the mean arrival.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+# tree levels above a register leaf that drive an SRAM's clock buffer
+set sram_clock_lead 2
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_reach 30.0
+
+# Fillers
+# Each threshold flavour has its own implant, so rows beside cells of every
+# flavour need fillers of that flavour.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${master}_ASAP7_75t_$flavour
+    }
+}
 
 # Placement
 set place_density 0.70

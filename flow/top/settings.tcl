@@ -3,6 +3,7 @@
 set design rfe_top
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/rfe_top/synth/1_synth.v"}]
 set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$root/constraints/rfe_top.func.sdc"}]
+set sdc_shift $root/constraints/rfe_top.shift.sdc
 set macro_masters {fakeregfile_128x64}
 set block_views {expander slice}
 
@@ -33,6 +34,16 @@ set scan_max_length 400
 set scan_buffer BUFx2_ASAP7_75t_R
 set async_inputs {rst_core_n rst_score_n}
 set sync_patterns {}
+
+# Fillers
+# Each threshold flavour has its own implant, so rows beside cells of every
+# flavour need fillers of that flavour.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${master}_ASAP7_75t_$flavour
+    }
+}
 
 # Placement
 set place_density 0.55

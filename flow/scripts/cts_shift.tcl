@@ -1,0 +1,26 @@
+# Hold repair in scan shift
+
+source [file dirname [info script]]/common.tcl
+
+load_stage 5_1_cts {slow fast} $sdc_shift
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set start [clock seconds]
+
+# Scan enable and test mode are left free here. With scan_en held at 1 the
+# timer passes no edge through the bank clock gates, and the gated registers'
+# shift paths would get no repair.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+estimate_parasitics -placement
+puts "shift before: [timing_summary]"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set reports $build/reports
+report_checks -path_delay min -corner fast -group_path_count 10 > $reports/cts_shift_hold.rpt
+puts "shift: [expr {[clock seconds] - $start}] s, [timing_summary]"
+
+save_stage 5_cts
