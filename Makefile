@@ -32,6 +32,12 @@ place-all: $(addsuffix -place,$(LEVEL_NAMES))
 
 check-all: $(addsuffix -check,$(LEVEL_NAMES))
 
+# SLVT share of each placed level, at most 25%
+.PHONY: slvt-all $(addsuffix -slvt,$(LEVEL_NAMES))
+slvt-all: $(addsuffix -slvt,$(LEVEL_NAMES))
+$(addsuffix -slvt,$(LEVEL_NAMES)): %-slvt:
+	tclsh flow/checks/slvt_share.tcl $(BUILD)/rfe_$*/layout/4_place.def 25
+
 early-all:
 	signoff run signoff/rfe_slice.toml --early $(BUILD)/rfe_slice/layout/4_place.def --out $(BUILD)/signoff-early/rfe_slice
 	signoff run signoff/rfe_expander.toml --early $(BUILD)/rfe_expander/layout/4_place.def --out $(BUILD)/signoff-early/rfe_expander
@@ -44,7 +50,7 @@ equiv-all:
 	$(MAKE) equiv-rfe_top EQ_NETLIST=$(BUILD)/rfe_top/layout/4_place.v
 
 # Every step runs even when an earlier one fails; the last line counts them.
-TEST_STEPS := function xcheck layout check-all early-all equiv-all
+TEST_STEPS := function xcheck layout check-all slvt-all early-all equiv-all
 
 layout:
 	$(MAKE) -j2 slice-place expander-place

@@ -65,3 +65,11 @@ build = "sed -i '0,/u_ram.u_ram fakeregfile_128x64 + FIXED ( \\([0-9]*\\) 0 ) FN
 command = "make slice-check"
 says = "faces the die's edge"
 needs = ["build/rfe_slice/synth/1_synth.v", "build/rfe_slice/layout/1_floorplan.odb", "build/rfe_slice/layout/2_scan_swap.odb", "build/rfe_slice/layout/3_pdn.odb", "build/rfe_slice/layout/4_place.odb", "build/rfe_slice/layout/4_place.def"]
+
+# The project's SLVT count must fail on a slice whose cells are all SLVT.
+[[fault]]
+name = "all_cells_slvt"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g; s/_ASAP7_75t_L /_ASAP7_75t_SL /g' build/rfe_slice/layout/4_place.def"
+command = "make slice-slvt"
+says = "FAILED"
+needs = ["build/rfe_slice/layout/4_place.def"]
