@@ -24,6 +24,8 @@ rename set_driving_cell_of_sdc set_driving_cell
 
 if {[string index $stage 0] >= 6} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/views_$corner.spef
+    read_spef $build/views_$corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -35,6 +35,18 @@ set scan_buffer BUFx2_ASAP7_75t_R
 set async_inputs {rst_core_n rst_score_n}
 set sync_patterns {}
 
+# Clock trees
+# clk_core enters at the south edge and reaches the partitions' clock pins
+# balanced to the insertion delays of their timing views. clk_score stays at
+# the spine's east end.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+# tree levels above a register leaf that drive an SRAM's clock buffer
+set sram_clock_lead 2
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_reach 30.0
+
 # Fillers
 # Each threshold flavour has its own implant, so rows beside cells of every
 # flavour need fillers of that flavour.
