@@ -83,7 +83,7 @@ dict for {key iterms} $groups {
         if {(abs($sx - $x) + abs($sy - $y)) / double($dbu) > $sram_clock_reach} break
         set net $above
     }
-    set name [string map {[ _ ] _ . _} $inst_name]_[[[lindex $iterms 0] getMTerm] getName]
+    set name [string map {\\ {} [ _ ] _ . _} $inst_name]_[[[lindex $iterms 0] getMTerm] getName]
     set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$name]
     set out [odb::dbNet_create $block sram_clk_$name]
     $out setSigType CLOCK
