@@ -5,3 +5,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 002,2026-12-22,40942a5,rfe_slice,place,27.6,0,-10.0,,,10646,floorplan check passed; 32 chains of at most 183 flops
 002,2026-12-22,40942a5,rfe_expander,place,25.7,0,-10.1,,,8212,floorplan check passed; 16 chains of at most 257 flops
 002,2026-12-22,40942a5,rfe_top,place,43.9,0,-10.7,,,71762,24 spine chains of at most 361 flops; clk_score chains on clk_score
+003,2026-12-22,2deef16,rfe_slice,cts,15.6,0,-11.8,,,10646,SRAM clocks by their own buffer two levels up; 1832 hold buffers (4229 on the leaf)
+003,2026-12-22,2deef16,rfe_expander,cts,4.7,0,3.2,,,8212,SRAM clock measured from its pin; 1282 hold buffers
+004,2026-12-22,2deef16,rfe_slice,route,-11.2,-11.2,2.6,0,0,10646,west banks off M3 and M5 tracks and pins off M5 straps; 648 router violations to 0
+005,2026-12-22,9f7fe94,rfe_slice,finish,-4.8,-4.8,0.7,0,0,10646,extracted SS setup and FF hold; signoff timing fails rst_core_n by 3.8 ps and 11 unbuffered ports
+005,2026-12-22,9f7fe94,rfe_expander,finish,11.7,0,6.1,0,0,8212,extracted; signoff timing passes (setup 11.1 ps hold 7.4 ps)
+006,2026-12-22,9f7fe94,rfe_top,route,2.1,0,9.2,0,8449,71762,6955 buffers from repair on global routes; M5 and M6 shorts against the abstracts and straps
