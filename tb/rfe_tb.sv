@@ -26,6 +26,7 @@ module rfe_tb;
   typedef struct {
     bit [127:0] word;
     int tag;
+    int idle_before;
   } send_item_t;
 
   typedef struct {
@@ -266,7 +267,11 @@ module rfe_tb;
     end
 
     if (!presenting) begin
-      if (send_queue.size() > 0 && (valid_percent >= 100 || gaps_held || pacing.percent(valid_percent))) begin
+      if (send_queue.size() > 0 && send_queue[0].idle_before > 0) begin
+        send_queue[0].idle_before--;
+        hit_valid <= 1'b0;
+      end
+      else if (send_queue.size() > 0 && (valid_percent >= 100 || gaps_held || pacing.percent(valid_percent))) begin
         send_item_t item;
         item = send_queue.pop_front();
         // the sender's rule: at most 16 documents open, counting the new one
@@ -461,10 +466,12 @@ module rfe_tb;
 
   // Stimulus helpers
 
-  function automatic void send(bit [127:0] word, int tag = 0);
+  // idle_before holds hit_valid low for that many cycles ahead of the word
+  function automatic void send(bit [127:0] word, int tag = 0, int idle_before = 0);
     send_item_t item;
     item.word = word;
     item.tag = tag;
+    item.idle_before = idle_before;
     send_queue.push_back(item);
   endfunction
 
@@ -667,6 +674,13 @@ module rfe_tb;
     if (rate < 850) begin
       fail($sformatf("the sustained workload held %0d hits per 1000 cycles, the specification asks for 850", rate));
     end
+
+    // The plan gives a close one issue cycle and the banks room for this table,
+    // so nothing else may stall the stream: 97 cycles a document.
+    if (accepted_cycle[1040] - accepted_cycle[1008] > 32 * 97) begin
+      fail($sformatf("32 documents of 96 hits took %0d cycles, a close costs one issue cycle, so 3104 are expected",
+                     accepted_cycle[1040] - accepted_cycle[1008]));
+    end
   endtask
 
   // random traffic, random hit_valid and feat_ready
@@ -718,37 +732,39 @@ module rfe_tb;
   // one lane to one slice with no bubble, then records at full output rate
   task automatic test_lane_stream();
     int rate;
-    for (int row = 0; row < 32; row++) begin
-      bit [127:0] low;
-      bit [127:0] high;
-      low = '0;
-      high = '0;
-      if (row < 16) begin
-        low[31:0] = lane_record(1'b1, 2'd0, 10'h125, 16'd1);
-      end
-      else begin
-        high[95:64] = lane_record(1'b1, 2'd0, 10'h3ae, 16'd3);
-      end
-      write_row(1'b0, 8'(row), low);
-      write_row(1'b1, 8'(row), high);
+    // Term t puts lane t alone on slice t mod 4, and field f on bank f of it.
+    for (int row = 0; row < 128; row++) begin
+      bit [127:0] data[2];
+      int lane;
+      int bank;
+      int bank_row;
+      lane = row / 16;
+      bank = (row / 2) % 8;
+      bank_row = (lane + 2) % 8;
+      data[0] = '0;
+      data[1] = '0;
+      data[lane / 4][32*(lane % 4) +: 32] = lane_record(1'b1, 2'd0, 10'((bank_row << 7) | ((bank ^ bank_row) << 4) | ((lane % 4) << 2) | (lane % 4)), 16'(1 + lane));
+      write_row(1'b0, 8'(row), data[0]);
+      write_row(1'b1, 8'(row), data[1]);
     end
     settle();
     full_rate_check = 1'b1;
 
-    for (int term = 0; term < 2; term++) begin
+    // every bank twice in a row, so a bank that loses a cycle backs the lane up
+    for (int term = 0; term < 8; term++) begin
       bit [31:0] id;
       id = new_document();
       for (int h = 0; h < 600; h++) begin
         int tag;
         tag = h == 40 ? 1 + 10 * term : (h == 580 ? 2 + 10 * term : (h == 599 ? 3 + 10 * term : 0));
-        send(hit_word(id, 4'(term), 3'(stimulus.below(8)), 24'(h), h == 599), tag);
+        send(hit_word(id, 4'(term), 3'((h / 2) % 8), 24'(h), h == 599), tag);
       end
       wait_accepted(3 + 10 * term);
       rate = rate_per_kcycle(1 + 10 * term, 2 + 10 * term, 540);
-      $display("lane %0d alone: %0d hits per 1000 cycles over 540 hits", term == 0 ? 0 : 6, rate);
+      $display("lane %0d alone: %0d hits per 1000 cycles over 540 hits", term, rate);
       if (accepted_cycle[2 + 10 * term] - accepted_cycle[1 + 10 * term] != 540) begin
-        fail($sformatf("one lane to one slice took %0d cycles for 540 hits, one hit per cycle is required",
-                       accepted_cycle[2 + 10 * term] - accepted_cycle[1 + 10 * term]));
+        fail($sformatf("lane %0d alone to one slice took %0d cycles for 540 hits, one hit per cycle is required",
+                       term, accepted_cycle[2 + 10 * term] - accepted_cycle[1 + 10 * term]));
       end
     end
     settle();
@@ -826,6 +842,43 @@ module rfe_tb;
       push_hits(id, 3, 24'd0, 1'b0);
       for (int h = 0; h < 10; h++) begin
         send(hit_word(id, 4'd0, 3'(h), 24'(100 + h), h == 9));
+      end
+    end
+    settle();
+
+    adder_carries();
+  endtask
+
+  // A carry from every bit of every counter's adder. Term j adds 2^j and then
+  // 2^15 - 2^j (exactly 0x8000) in row 0, and 2^j and then 2^16 - 2^j (saturates)
+  // in row 1. Lane i covers bank i, and the position bucket walks the 16 bins
+  // of a bank row, which are the four counters of all four slices.
+  task automatic adder_carries();
+    for (int j = 0; j < 15; j++) begin
+      for (int field = 0; field < 4; field++) begin
+        bit [127:0] data[2];
+        for (int lane = 0; lane < 8; lane++) begin
+          int base;
+          int weight;
+          base = field < 2 ? 16 * lane : 128 + 16 * (lane ^ 1);
+          weight = field % 2 == 0 ? 1 << j : (field == 1 ? 32768 : 65536) - (1 << j);
+          data[lane / 4][32*(lane % 4) +: 32] = lane_record(1'b1, 2'd1, 10'(base), 16'(weight));
+        end
+        for (int first = 0; first < 2; first++) begin
+          write_row(1'b0, table_row(4'(j), 3'(field), first == 1), data[0]);
+          write_row(1'b1, table_row(4'(j), 3'(field), first == 1), data[1]);
+        end
+      end
+    end
+    settle();
+
+    for (int j = 0; j < 15; j++) begin
+      bit [31:0] id;
+      id = new_document();
+      for (int bucket = 0; bucket < 16; bucket++) begin
+        for (int field = 0; field < 4; field++) begin
+          send(hit_word(id, 4'(j), 3'(field), bucket == 0 ? 24'd0 : 24'(1 << (bucket - 1)), bucket == 15 && field == 3));
+        end
       end
     end
     settle();
@@ -1000,10 +1053,35 @@ module rfe_tb;
   // sequences from tests/cases, one command per line
   logic [135:0] protocol_steps[0:4095];
 
+  string protocol_files[$] = '{
+    "tests/cases/protocol.hex",
+    "tests/cases/bank_bypass_spacing.hex",
+    "tests/cases/bank_collision_one_hit.hex",
+    "tests/cases/close_behind_full_conflict_queue.hex",
+    "tests/cases/slot_reuse_after_release.hex",
+    "tests/cases/readout_during_conflict_traffic.hex",
+    "tests/cases/close_while_one_slice_lags.hex",
+    "tests/cases/document_id_reuse_every_slot.hex"
+  };
+
   task automatic test_protocol();
     string file;
-    file = "tests/cases/protocol.hex";
-    void'($value$plusargs("case=%s", file));
+    if ($value$plusargs("case=%s", file)) begin
+      protocol_files = '{file};
+    end
+    foreach (protocol_files[f]) begin
+      play_case(protocol_files[f]);
+    end
+  endtask
+
+  task automatic play_case(string file);
+    int idle;
+    int lines;
+    idle = 0;
+    lines = 0;
+    foreach (protocol_steps[i]) begin
+      protocol_steps[i] = '1;
+    end
     $readmemh(file, protocol_steps);
     for (int i = 0; i < 4096; i++) begin
       bit [7:0] command;
@@ -1013,8 +1091,12 @@ module rfe_tb;
       if (command == 8'hff) begin
         break;
       end
+      lines++;
       case (command)
-        8'h00: send(argument);
+        8'h00: begin
+          send(argument, 0, idle);
+          idle = 0;
+        end
         8'h01: begin
           while (send_queue.size() > 0 || presenting) begin
             @(posedge clk_core);
@@ -1038,10 +1120,15 @@ module rfe_tb;
             wait_ready_rise();
           end
         end
+        8'h07: idle = int'(argument[31:0]);
         default: fail($sformatf("%s line %0d: unknown command %0h", file, i, command));
       endcase
     end
+    if (lines == 0) begin
+      fail($sformatf("%s holds no command", file));
+    end
     settle();
+    $display("protocol: %s played, %0d commands", file, lines);
   endtask
 
   // Reset sweeps

@@ -6,7 +6,7 @@ BENCH_BUILD := $(BUILD)/bench
 # whole design, package first, then the SRAM simulation models
 BENCH_RTL = $(shell awk '!seen[$$0]++' rtl/rfe_expander.f rtl/rfe_slice.f rtl/rfe_top.f) sim/fakeram_256x128.v sim/fakeregfile_128x64.v
 BENCH_FILES := tb/rfe_cell_models.v model/rfe_model.sv tb/rfe_stimulus_pkg.sv tb/rfe_tb.sv
-BENCH_DATA := tests/cases/distance.hex tests/cases/protocol.hex
+BENCH_DATA := $(wildcard tests/cases/*.hex)
 
 # one entry a run, commas between plusargs
 BENCH_RUNS := test=workload,seed=1 test=random,seed=2 test=config,seed=3 test=lane_stream test=collide \
