@@ -56,6 +56,7 @@
       "rtl/top/rfe_status_buffer.sv",
       "rtl/top/rfe_spine.sv",
       "rtl/top/rfe_top.sv",
+      "sim/fakeregfile_128x64.v",
       "model/rfe_model.sv",
       "tb/rfe_stimulus_pkg.sv",
       "tb/rfe_tb.sv"
