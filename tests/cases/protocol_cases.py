@@ -147,11 +147,13 @@ def close_behind_full_conflict_queue():
     case.both_rows(5, 0, [(0, lane(0x3C1, 1))])
     case.both_rows(5, 1, [(i, lane(16 * i + 3, 1 + i)) for i in range(8)])
     case.settle()
-    for hits in (6, 40):
+    for hits, fields in ((6, 2), (120, 1)):
         case.note("A one-hit document closes, then %d colliding hits back to back, the last closing" % hits)
+        if fields == 1:
+            case.note("Field 0 alone, so that no two queued entries share a row and merge.", more=True)
         case.send(hit(0x20030000 + hits, 5, 1, 0, 1))
         for h in range(hits):
-            case.send(hit(0x20030100 + hits, 4, h % 2, h, int(h == hits - 1)))
+            case.send(hit(0x20030100 + hits, 4, h % fields, h, int(h == hits - 1)))
         case.settle()
         case.note("A new document on the same slot holds none of the old counts")
         case.send(hit(0x20030200 + hits, 5, 0, 1, 1))
