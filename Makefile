@@ -15,7 +15,7 @@ LEVEL_NAMES := slice expander top
 .PHONY: help test layout function early-all check-all place-all equiv-all
 
 help:
-	@echo "make test        what CI runs: bench, mutants, layout through placement, early sign-off, floorplan check, equivalence"
+	@echo "make test        what CI runs: bench, mutants, layout, floorplan and SLVT checks, early sign-off, equivalence"
 	@echo "make function    sign-off's lock, design, bench and mutants checks at every level"
 	@echo "make bench       the top-level testbench in Verilator"
 	@echo "make xcheck      the four-state reset simulation"
@@ -45,16 +45,17 @@ early-all:
 
 # The last netlist of each level's flow against its RTL
 equiv-all:
-	$(MAKE) equiv-rfe_slice EQ_NETLIST=$(BUILD)/rfe_slice/layout/4_place.v
-	$(MAKE) equiv-rfe_expander EQ_NETLIST=$(BUILD)/rfe_expander/layout/4_place.v
+	$(MAKE) equiv-rfe_slice EQ_NETLIST=$(BUILD)/rfe_slice/layout/final.v
+	$(MAKE) equiv-rfe_expander EQ_NETLIST=$(BUILD)/rfe_expander/layout/final.v
 	$(MAKE) equiv-rfe_top EQ_NETLIST=$(BUILD)/rfe_top/layout/4_place.v
 
 # Every step runs even when an earlier one fails; the last line counts them.
 TEST_STEPS := function xcheck layout check-all slvt-all early-all equiv-all
 
+# The partitions to GDS, the top as far as its flow goes today
 layout:
-	$(MAKE) -j2 slice-place expander-place
-	$(MAKE) top-place
+	$(MAKE) -j2 slice-gds expander-gds
+	$(MAKE) top-cts
 
 test:
 	@passed=0; failed=0; \
