@@ -39,7 +39,7 @@ Increments, close markers, drain, read-and-clear and slot reuse form the block's
 
 Writing the models settled these rules, which the RTL keeps:
 
-- A losing lane enters its bank's conflict queue only if the queue has a free entry at the start of the cycle. An entry leaving for R in the same cycle does not make room.
+- A losing lane enters its bank's conflict queue if the queue has a free entry at the start of the cycle. The RTL also lets a lane into a full queue whose head leaves for R in the same cycle, so that a saturated bank moves a lane every cycle. The models keep the stricter rule, so this case is not model-checked.
 - The markers leave the lanes only when every lane head is a marker and every bank's conflict queue has a free entry.
 - A marker takes one R cycle of its bank, with no read and no write, and yields to a readout read as an increment does.
 - Both bypasses compare the whole row {slot, row} and serve every read at R, readout reads included. The readout's zero write feeds them too. The D bypass wins over the W bypass, because its word is newer.
