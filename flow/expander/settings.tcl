@@ -44,6 +44,12 @@ set clock_max_skew 25
 set sram_clock_lead 2
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_reach 30.0
+# A leaf this much before the mean arrival gets one more buffer. It is an
+# RVT buffer, whose delay grows from the fast to the slow corner about as
+# much as that of the RVT clock gates (2.4 times, against 1.5 for LVT), so
+# that the port registers stay near the mean at both corners.
+set clock_leaf_early 15.0
+set clock_leaf_buffer BUFx8_ASAP7_75t_R
 
 # Fillers
 # Each threshold flavour has its own implant, so rows beside cells of every
@@ -56,6 +62,7 @@ foreach flavour {R L SL} {
 }
 
 # Placement
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.72
 set setup_margin 0.0
 set hold_margin 0.010

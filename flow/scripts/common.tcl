@@ -27,8 +27,10 @@ if {[file exists $root/build/plan/sizes.tcl]} {
 # Core M5 straps, laid by the grid and kept clear by the pins on M5
 set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 
-# Options that only the place-and-route tool of tools/ knows
+# Options and steps that the place-and-route tool of tools/ may replace
 set tool_cts_options {}
+set abstract_options {-bloat_occupied_layers}
+proc tool_stage_setup {} {}
 if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)
 }
@@ -107,6 +109,19 @@ proc apply_dont_use {} {
     set_dont_use $::dont_use
 }
 
+# Hold repair with LVT buffers only
+# An LVT buffer's delay grows about 1.5 times from the fast to the slow
+# corner, against 1.9 for SLVT and 2.4 for RVT, so its hold padding costs
+# the least setup. The rst_core_n pin path of the slice has under 5 ps of
+# window between setup at the slow corner and hold at the fast one.
+proc repair_hold {} {
+    set others [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_SL}]
+    set_dont_use $others
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_dont_use $others
+    apply_dont_use
+}
+
 # Database of a stage
 # Behind the tree, the port delays count from the clock's mean arrival at
 # the registers, which the constraints' helper finds once the tree is built.
@@ -121,6 +136,7 @@ proc load_stage {stage {corners {slow fast}} {sdc ""}} {
         set_propagated_clock [all_clocks]
     }
     apply_dont_use
+    tool_stage_setup
 }
 
 proc save_stage {stage} {

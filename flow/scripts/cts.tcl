@@ -103,6 +103,47 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set reports $build/reports
+
+# Early leaves
+# Most registers of a partition sit behind the bank clock gates, which the
+# builder balances coarsely, and the ungated leaves, which hold the port
+# registers, came 20 to 50 ps before the mean. The port budgets count from
+# the mean arrival, so every leaf that is early by more than half a buffer
+# gets one more buffer in front of its registers.
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter is_clock] {
+        if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            dict lappend arrivals [get_full_name [get_nets -of_objects $pin]] $arrival
+        }
+    }
+    return $arrivals
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+if {$clock_leaf_early ne ""} {
+    set arrivals [register_arrivals]
+    set clock_mean [mean [concat {*}[dict values $arrivals]]]
+    set delayed 0
+    dict for {net_name values} $arrivals {
+        if {[mean $values] > $clock_mean - $clock_leaf_early} continue
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set name [string map {\\ {} [ _ ] _ . _} $net_name]
+        insert_buffer -net $net_name -buffer_cell $clock_leaf_buffer -buffer_name leafdelay_$name -net_name leafdelay_$name
+        incr delayed
+}
+detailed_placement
+estimate_parasitics -placement
+set spread [concat {*}[dict values [register_arrivals]]]
+puts [format "cts: %d early leaves delayed, register arrivals %.1f to %.1f ps, mean %.1f ps before, %.1f ps after" \
+    $delayed [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $clock_mean [mean $spread]]
+}
+
 report_clock_skew > $reports/cts_tree_skew.rpt
 report_clock_latency > $reports/cts_tree_latency.rpt
 puts "cts tree: [timing_summary]"
@@ -110,7 +151,7 @@ puts "cts tree: [timing_summary]"
 # Repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

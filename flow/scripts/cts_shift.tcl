@@ -14,7 +14,7 @@ unset_case_analysis [get_ports test_mode]
 
 estimate_parasitics -placement
 puts "shift before: [timing_summary]"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

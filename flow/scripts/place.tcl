@@ -24,6 +24,11 @@ close $report
 puts "scan: [llength $chains] chains, longest\
       [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 1]}]] flops"
 
+# Port buffers
+# Every port that switches gets a buffer of its own, so that the block's
+# edge sees one known cell. Inputs under case analysis are left out.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Timed placement with the chains in
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 

@@ -16,7 +16,7 @@ puts "global route: [timing_summary]"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -42,7 +42,7 @@ read_spef $build/6_2_detailed_route.spef
 puts "extracted: [timing_summary]"
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental
