@@ -10,3 +10,7 @@ set tool_cts_options [list -max_skew $::clock_max_skew]
 proc tool_stage_setup {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Partition abstracts keep their real shapes within a micron of the edge, so
+# that the top's router sees the supply straps and wires beside the pins.
+set abstract_options {-edge_detail 1.0}
