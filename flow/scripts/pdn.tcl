@@ -44,8 +44,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # Partitions, joined from the top's M7 straps
+# The core straps keep off a band along the partitions, so that the wires
+# into the partitions' pins can leave them straight and turn in the band.
 if {$level eq "top"} {
-    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rfe_slice rfe_expander}
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rfe_slice rfe_expander} \
+        -halo [lrepeat 4 $partition_strap_halo]
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -58,9 +58,12 @@ set output_room 12.0
 set pair_width [expr {2 * $fifo_width + $fifo_channel + 2 * $macro_halo}]
 set fifo_y [expr {$spine_low + ($spine_high - $spine_low - 33.6) / 2}]
 set pair_east [expr {$spine_east - $output_room}]
+# A turned SRAM starts on a multiple of 0.432 um, which puts its east pin
+# edge 0.152 um past one, clear of the M5 track that otherwise lies 2 nm
+# inside the edge and drew the router's vias against the SRAM's M4.
 foreach {first second} $fifos {
     set pair_west [expr {$pair_east - $pair_width}]
-    place_on_tracks $first fakeregfile_128x64 [expr {$pair_west + $macro_halo}] $fifo_y MY up
+    place_on_tracks $first fakeregfile_128x64 [up [expr {$pair_west + $macro_halo}] 0.432] $fifo_y MY up
     place_on_tracks $second fakeregfile_128x64 [expr {$pair_east - $macro_halo - $fifo_width}] $fifo_y R0 up
     set pair_east $pair_west
 }
@@ -109,7 +112,10 @@ set_io_pin_constraint -region bottom:[expr {$west_slice_x + 4.0}]-[expr {$west_s
 set_io_pin_constraint -region bottom:$east_slice_x-[expr {$east_slice_x + $slice_width}] \
     -pin_names [concat [slice_bits 1] [slice_bits 3]]
 
-place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -min_distance 2 -min_distance_in_tracks
+# The south pins keep off the stretches under the core's M5 straps, as the
+# slices' pins do, since the wires into them had to turn on M4 at the edge.
+place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -min_distance 2 -min_distance_in_tracks \
+    {*}[strap_exclusions bottom $width]
 
 # Spine outline for the checks
 set spine [list $spine_west $spine_low $spine_east $spine_high]

@@ -46,6 +46,10 @@ set clock_max_skew 25
 set sram_clock_lead 2
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_reach 30.0
+# The top's leaves are balanced to the partitions' insertion delays and
+# get no extra buffers.
+set clock_leaf_early {}
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
 
 # Fillers
 # Each threshold flavour has its own implant, so rows beside cells of every
@@ -58,11 +62,15 @@ foreach flavour {R L SL} {
 }
 
 # Placement
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set setup_margin 0.0
 set hold_margin 0.010
 
 # Power
+# The band is narrow enough that each 6 um channel keeps one M5 strap pair.
+set partition_strap_halo 1.0
+
 # M7 straps at this pitch leave about nine in ten M7 tracks over slice 1 for
 # the feature wires that a later revision takes north.
 set m7_pitch 10.8
