@@ -13,3 +13,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 006,2026-12-22,9f7fe94,rfe_top,route,2.1,0,9.2,0,8449,71762,6955 buffers from repair on global routes; M5 and M6 shorts against the abstracts and straps
 007,2026-12-22,faac5a8,rfe_slice,finish,4.4,0,2.2,0,0,10646,port buffers; 57 early ungated leaves behind an RVT buffer; LVT hold buffers; signoff timing: electrical passes; rst_core_n hold at FF -3.3 ps with setup +5.0 ps
 007,2026-12-22,faac5a8,rfe_expander,finish,23.7,0,3.5,0,0,8212,port buffers; no early leaf; signoff timing passes (setup 23.8 ps hold 3.6 ps)
+008,2026-12-22,930f8e6,rfe_top,route,-3.5,-3.7,8.6,0,0,71762,global route after repair; cures off (2 repair buffers); abstract pin slots; strap band; pins off straps; shift setup +33.2 ps
+008,2026-12-22,930f8e6,rfe_top,finish,16.6,0,8.2,0,0,71762,extracted; 32531 cells; GDS merged with both partitions
