@@ -49,7 +49,6 @@ set sram_clock_reach 30.0
 # The top's leaves are balanced to the partitions' insertion delays and
 # get no extra buffers.
 set clock_leaf_early {}
-set clock_leaf_buffer BUFx8_ASAP7_75t_L
 
 # Fillers
 # Each threshold flavour has its own implant, so rows beside cells of every
