@@ -43,25 +43,26 @@ early-all:
 	signoff run signoff/rfe_expander.toml --early $(BUILD)/rfe_expander/layout/4_place.def --out $(BUILD)/signoff-early/rfe_expander
 	signoff run signoff/rfe_top.toml --early $(BUILD)/rfe_top/layout/4_place.def --out $(BUILD)/signoff-early/rfe_top
 
-# sign-off's timing group on each routed partition
-.PHONY: timing-partitions
-timing-partitions:
+# sign-off's timing group on each routed level
+.PHONY: timing-all
+timing-all:
 	signoff run signoff/rfe_slice.toml --only timing -j 8 --out $(BUILD)/signoff-timing/rfe_slice
 	signoff run signoff/rfe_expander.toml --only timing -j 8 --out $(BUILD)/signoff-timing/rfe_expander
+	signoff run signoff/rfe_top.toml --only timing -j 8 --out $(BUILD)/signoff-timing/rfe_top
 
 # The last netlist of each level's flow against its RTL
 equiv-all:
 	$(MAKE) equiv-rfe_slice EQ_NETLIST=$(BUILD)/rfe_slice/layout/final.v
 	$(MAKE) equiv-rfe_expander EQ_NETLIST=$(BUILD)/rfe_expander/layout/final.v
-	$(MAKE) equiv-rfe_top EQ_NETLIST=$(BUILD)/rfe_top/layout/4_place.v
+	$(MAKE) equiv-rfe_top EQ_NETLIST=$(BUILD)/rfe_top/layout/final.v
 
 # Every step runs even when an earlier one fails; the last line counts them.
-TEST_STEPS := function xcheck layout check-all slvt-all early-all timing-partitions equiv-all
+TEST_STEPS := function xcheck layout check-all slvt-all early-all timing-all equiv-all
 
-# The partitions to GDS, the top as far as its flow goes today
+# Every level to GDS, the partitions first
 layout:
 	$(MAKE) -j2 slice-gds expander-gds
-	$(MAKE) top-cts
+	$(MAKE) top-gds
 
 test:
 	@passed=0; failed=0; \
