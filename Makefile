@@ -75,8 +75,8 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The README's picture, made from the placed top
+# The README's picture, made from the routed top
 .PHONY: readme-image
-readme-image: $(BUILD)/rfe_top/layout/4_place.def flow/scripts/image.tcl
-	LEVEL=top IMAGE_DEF=$< IMAGE_OUT=doc/images/rfe_top_placed.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+readme-image: $(BUILD)/rfe_top/layout/final.def flow/scripts/image.tcl
+	LEVEL=top IMAGE_DEF=$< IMAGE_OUT=doc/images/rfe_top_routed.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/scripts/image.tcl > $(BUILD)/readme_image.log 2>&1 || { tail -n 20 $(BUILD)/readme_image.log; exit 1; }
