@@ -24,7 +24,7 @@ First review
      - Two lanes of a row hit one bank, its conflict queue fills, and the drain is reported while queued increments of the slot remain, so they land after the clear.
      - high
      - The marker enters every bank's conflict queue behind its entries, and the slot is drained only when each bank's marker has left W.
-     - Murphi bank model; test=collide (last hits on one bank)
+     - Murphi bank and message models; test=collide (last hits on one bank); the protocol run's case with a full conflict queue at the close
    * - R3
      - A registered ``feat_ready`` halves the feature stream and the block settles near 0.61 hits per cycle.
      - high
@@ -59,12 +59,12 @@ First review
      - The expander's issue decision (table read, decode, bin add, credit select, AND over eight lanes, stall fan-out) needs about 805 ps against 740.7 ps.
      - high
      - Record decode with the bin add and the credit check with the issue are separate stages, with a two-entry skid so that the stall is registered. Latency becomes 14 cycles.
-     - expander placed timing at the slow corner (runs/); test=lane_stream
+     - expander sign-off timing on the routed partition, setup +23.8 ps at SS (run 007); test=lane_stream
    * - R10
      - ``clk_core`` and ``rst_core_n`` on the west edge must go round the expander through 260 um of edge channels.
      - medium
      - Both pins are on the south edge at the mouth of the channel between the expander and slice 2.
-     - top clock tree run; the floorplan check of pin sides
+     - the top's routed clock tree, 12 ps of skew over its own registers in sign-off timing (run 009); the floorplan check of pin sides. Skew across the hierarchy is not measured yet
 
 Second review
 -------------
