@@ -73,3 +73,8 @@ build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g; s/_ASAP7_75t_L /_ASAP7_75t_SL
 command = "make slice-slvt"
 says = "FAILED"
 needs = ["build/rfe_slice/layout/4_place.def"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is declared at every level so that each partition's ports match the top's; inside the partition no logic reads it (the reset synchronizers that it bypasses are at the top)"
