@@ -1380,9 +1380,16 @@ module rfe_tb;
 
     deadline_ns = 250000.0;
 
+    // The design's assertions are disabled by its clocked resets, which hold
+    // any value until the pin resets have passed the synchronizers, so they
+    // are switched on only once the first reset has acted.
+    $assertoff;
+
     // both resets from a state nobody set, at the minimum length
     #0.05;
     reset_pulse(1'b1, 1'b1);
+    repeat (4) @(posedge clk_core);
+    $asserton;
     wait_ready_rise();
 
     case (test_name)
