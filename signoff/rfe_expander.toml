@@ -25,9 +25,9 @@ stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after the floorplan and the first global placement"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_core_async_n"]
-reason = "the asynchronously asserted core reset clears only the hit_ready pin flop"
+reason = "the top's reset synchronizer asserts this reset asynchronously and releases it on a clk_core edge, so it reaches the partition already synchronized; it only clears the hit_ready pin flop, so that no hit is taken once the core reset is asserted"
 
 [[timing.port]]
 name = ["hit_valid", "hit_data*", "hit_ready"]
