@@ -16,3 +16,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,2026-12-22,930f8e6,rfe_top,route,-3.5,-3.7,8.6,0,0,71762,global route after repair; cures off (2 repair buffers); abstract pin slots; strap band; pins off straps; shift setup +33.2 ps
 008,2026-12-22,930f8e6,rfe_top,finish,16.6,0,8.2,0,0,71762,extracted; 32531 cells; GDS merged with both partitions
 009,2026-12-22,00ce8b1,rfe_top,signoff,19.5,0,8.3,0,0,71762,signoff timing: slack passes in every mode and corner; 9 slew violations on test_mode's inverter net at SS
+010,2026-12-22,4c5111a,rfe_expander,signoff,23.8,0,3.6,0,0,8212,whole sign-off: SIGNOFF PASS after allowing test_mode unread, describing rst_core_async_n and switching assertions on after the first reset
