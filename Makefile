@@ -32,6 +32,11 @@ place-all: $(addsuffix -place,$(LEVEL_NAMES))
 
 check-all: $(addsuffix -check,$(LEVEL_NAMES))
 
+# The floorplan check on a level's placed DEF as it stands, with no rebuild
+.PHONY: $(addsuffix -check-now,$(LEVEL_NAMES))
+$(addsuffix -check-now,$(LEVEL_NAMES)): %-check-now:
+	LEVEL=$* CHECK_DEF=$(BUILD)/rfe_$*/layout/4_place.def openroad -exit flow/check_floorplan.tcl
+
 # SLVT share of each placed level, at most 25%
 .PHONY: slvt-all $(addsuffix -slvt,$(LEVEL_NAMES))
 slvt-all: $(addsuffix -slvt,$(LEVEL_NAMES))

@@ -62,9 +62,9 @@ load_ff = 5.0
 [[fault]]
 name = "bank_pins_to_die_edge"
 build = "sed -i '0,/u_ram.u_ram fakeregfile_128x64 + FIXED ( \\([0-9]*\\) 0 ) FN/s//u_ram.u_ram fakeregfile_128x64 + FIXED ( \\1 0 ) N/' build/rfe_slice/layout/4_place.def"
-command = "make slice-check"
+command = "make slice-check-now"
 says = "faces the die's edge"
-needs = ["build/rfe_slice/synth/1_synth.v", "build/rfe_slice/layout/1_floorplan.odb", "build/rfe_slice/layout/2_scan_swap.odb", "build/rfe_slice/layout/3_pdn.odb", "build/rfe_slice/layout/4_place.odb", "build/rfe_slice/layout/4_place.def"]
+needs = ["build/rfe_slice/layout/4_place.def"]
 
 # The project's SLVT count must fail on a slice whose cells are all SLVT.
 [[fault]]
