@@ -17,3 +17,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,2026-12-22,930f8e6,rfe_top,finish,16.6,0,8.2,0,0,71762,extracted; 32531 cells; GDS merged with both partitions
 009,2026-12-22,00ce8b1,rfe_top,signoff,19.5,0,8.3,0,0,71762,signoff timing: slack passes in every mode and corner; 9 slew violations on test_mode's inverter net at SS
 010,2026-12-22,4c5111a,rfe_expander,signoff,23.8,0,3.6,0,0,8212,whole sign-off: SIGNOFF PASS after allowing test_mode unread, describing rst_core_async_n and switching assertions on after the first reset
+011,2026-12-22,4c5111a,rfe_slice,signoff,5.0,0,-3.3,0,0,10646,whole sign-off: layout, netlist and function checks pass; slack and mutants open as pending; floorplan fault overwritten by a rebuild in the copy (fixed)
