@@ -41,7 +41,22 @@ stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after the floorplan and the first global placement"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_core_n", "rst_score_n"]
 modes = ["func"]
-reason = "outside reset pins, each through its own synchronizer"
+reason = "outside reset pins: each is released through its own two-flop synchronizer, and also clears that synchronizer's asynchronous stage at once, whose output clears only the hit_ready and feat_valid pin flops so that no transfer completes once a reset is asserted"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_fifo.u_read.descriptor_read_gray", "u_spine.u_fifo.u_write.descriptor_write_gray"]
+reason = "the FIFO's descriptor pointers cross in Gray code, one step per record, through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_reset.u_core_reset.stage2", "u_spine.u_reset.u_score_reset.stage2"]
+reason = "each domain's synchronized reset crosses into the other clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_fifo.u_write.descriptor_status", "u_spine.u_fifo.u_write.descriptor_end"]
+reason = "descriptor words are written on clk_core before the Gray write pointer that publishes them moves, and the read side uses a descriptor only once the synchronized pointer shows it"
