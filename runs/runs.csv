@@ -18,3 +18,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 009,2026-12-22,00ce8b1,rfe_top,signoff,19.5,0,8.3,0,0,71762,signoff timing: slack passes in every mode and corner; 9 slew violations on test_mode's inverter net at SS
 010,2026-12-22,4c5111a,rfe_expander,signoff,23.8,0,3.6,0,0,8212,whole sign-off: SIGNOFF PASS after allowing test_mode unread, describing rst_core_async_n and switching assertions on after the first reset
 011,2026-12-22,4c5111a,rfe_slice,signoff,5.0,0,-3.3,0,0,10646,whole sign-off: layout, netlist and function checks pass; slack and mutants open as pending; floorplan fault overwritten by a rebuild in the copy (fixed)
+012,2026-12-23,acf7f2a,rfe_top,signoff,15.5,0,8.3,0,0,71762,first whole sign-off: slack clocks gatesim mutants drc lvs pass; crossings (listed since), ir 1.37% against 1.0%, levels and record fail
