@@ -47,3 +47,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022,2026-12-23,99088b5,rfe_expander,signoff,1.4,0,10.2,0,0,8212,closure on the locked outline: SIGNOFF PASS with die-area goal
 022,2026-12-23,99088b5,rfe_top,signoff,23.4,0,13.6,0,0,71762,closure on the locked outline: SIGNOFF PASS with die-area goal; faults 6 of 6
 022,2026-12-23,99088b5,rfe_top_eco,signoff,23.4,0,13.6,0,0,71762,closure: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; features +95.3 ps flat at 50%
+024,2026-12-23,1cae452,rfe_slice,signoff,5.1,0,9.7,0,0,10646,release 1.0: SIGNOFF PASS with release bars; record equal to run 022; faults 6 of 6
+024,2026-12-23,1cae452,rfe_expander,signoff,1.4,0,10.2,0,0,8212,release 1.0: SIGNOFF PASS with release bars; record equal to run 022
+024,2026-12-23,1cae452,rfe_top,signoff,23.4,0,13.6,0,0,71762,release 1.0: SIGNOFF PASS with release bars; faults 6 of 6
+024,2026-12-23,1cae452,rfe_top_eco,signoff,23.4,0,13.6,0,0,71762,release 1.0: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; features +95.3 ps flat
+024,2026-12-23,1cae452,all levels,ci,,,,,,,CI beside the release run: 31 of 31 passed in 1462 s; hand-off checksums of both revisions equal to the release run's
