@@ -8,7 +8,7 @@ Two revisions are delivered, because the chip's revised floorplan waits for the 
 Outline and pins
 ----------------
 
-The block is 338.1 x 211.4 um. It routes on M1 to M7 and uses only M7 over its partitions, so the chip may route over it on M8 and above. Its supply pins are its M7 straps.
+The block is 339.0 x 211.7 um (the DEF's DIEAREA is 339.012 x 211.680 um). It routes on M1 to M7 and uses only M7 over its partitions, so the chip may route over it on M8 and above. Its supply pins are its M7 straps.
 
 .. list-table::
    :header-rows: 1
@@ -106,12 +106,12 @@ Hand-off views
 
 LEVEL is ``rfe_slice``, ``rfe_expander`` or ``rfe_top``, and the make targets take the short names (``slice``, ``expander``, ``top``). Each Liberty view is written in a session of its own with one corner loaded, from constraints without the ports' driving cell, so that the fast view keeps the fast clock-to-output. The constraints are read with the level's folder as the working directory. They source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the port budgets count from.
 
-The GDS is written with zero date records, so two builds of one layout give the same checksums. The clean build of run 023 and a second build of the same layout inputs agreed on every file of both revisions.
+The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of the release commit, the release run's and a CI run's, gave byte-identical checksum lists for both revisions, 31 files each (run 024).
 
 Sign-off
 --------
 
-Every level of both revisions passed the whole sign-off command (SIGNOFF PASS) in run 022, with the outline goals in force, together with the project's own checks: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan and SLVT checks and the IR drop added across levels. The README has the figures.
+Release 1.0 is commit 1cae452. Every level of both revisions passed the whole sign-off command with its release bars (SIGNOFF PASS) in release run 024, from a fresh clone of that commit, with the outline goals in force, together with the project's own checks: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan and SLVT checks and the IR drop added across levels. The README has the figures.
 
 .. list-table::
    :header-rows: 1
@@ -120,14 +120,14 @@ Every level of both revisions passed the whole sign-off command (SIGNOFF PASS) i
      - Base revision
      - ECO revision
    * - ``rfe_slice``
-     - SIGNOFF PASS, run 022
+     - SIGNOFF PASS, run 024
      - the base's
    * - ``rfe_expander``
-     - SIGNOFF PASS, run 022
+     - SIGNOFF PASS, run 024
      - the base's
    * - ``rfe_top``
-     - SIGNOFF PASS, run 022
-     - SIGNOFF PASS as ``rfe_top_eco``, run 022
+     - SIGNOFF PASS, run 024
+     - SIGNOFF PASS as ``rfe_top_eco``, run 024
 
 The ECO is a script on the routed base top (eco/top.tcl). It changes only the following, and its sign-off's [frozen] table found no other change against the base's routed layout: ports, clock tree, logic, placement, outline, pins and pin order are unchanged except for the moved pins.
 
