@@ -1,7 +1,7 @@
 Hopkinsia-RFE release 1.0
 =========================
 
-Release 1.0 is the first hand-off of Hopkinsia-RFE to chip integration. It is commit 1cae452, signed off by release run 024 (runs/024-release-1.0.rst): one ``make signoff SIGNOFF_OPTIONS=--release``, the sign-off command with its release bars, from a fresh clone of that commit with an empty build folder. Every level of both revisions gave SIGNOFF PASS, with the outline goals in force and every recorded sign-off figure equal to run 022's, and every check of the project's own passed. Later commits change only the run records and the documents.
+Release 1.0 is the first hand-off of Hopkinsia-RFE to chip integration. It is commit 1cae452, tagged ``release-1.0``, signed off by release run 024 (runs/024-release-1.0.rst): one ``make signoff SIGNOFF_OPTIONS=--release``, the sign-off command with its release bars, from a fresh clone of that commit with an empty build folder. Every level of both revisions gave SIGNOFF PASS, with the outline goals in force and every recorded sign-off figure equal to run 022's, and every check of the project's own passed. Later commits change only the run records and the documents.
 
 Contents
 --------
