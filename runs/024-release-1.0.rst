@@ -90,4 +90,6 @@ The CI run beside it (``.ci/run`` in a second fresh clone of commit 1cae452, wit
   cmp release/handoff/base/SHA256SUMS ci/handoff/base/SHA256SUMS: identical, 31 files
   cmp release/handoff/eco/SHA256SUMS  ci/handoff/eco/SHA256SUMS:  identical, 31 files
 
+A third clean build, ``.ci/run`` alone on the machine in a fresh clone of commit 6d00003 (release 1.0 with this record and the release notes, no other change), passed 31 of 31 steps in 1376 s, 22 minutes 57 seconds for the whole script, and its two checksum lists again equalled the release run's. The longest step was the top's function checks (984 s, against 791 s in run 023, before the bank checks' protocol case was added).
+
 Not checked here, unchanged from earlier runs: DRC runs on the windows that the command draws, LVS traces metal to the cells' pins, and SRAM timing and power figures are estimates.

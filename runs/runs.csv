@@ -52,3 +52,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024,2026-12-23,1cae452,rfe_top,signoff,23.4,0,13.6,0,0,71762,release 1.0: SIGNOFF PASS with release bars; faults 6 of 6
 024,2026-12-23,1cae452,rfe_top_eco,signoff,23.4,0,13.6,0,0,71762,release 1.0: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; features +95.3 ps flat
 024,2026-12-23,1cae452,all levels,ci,,,,,,,CI beside the release run: 31 of 31 passed in 1462 s; hand-off checksums of both revisions equal to the release run's
+024,2026-12-23,6d00003,all levels,ci,,,,,,,CI alone after the release notes: 31 of 31 passed in 1376 s (23 min); hand-off checksums equal to the release run's
