@@ -69,3 +69,7 @@ min = 850
 [[goal]]
 figure = "die_area_um2"              # outline near 1.6:1 from the partitions at 62% and 64%: 339.01 x 211.68 um
 max = 71763.0
+
+[[goal]]
+figure = "power_mw"                  # whole block on the workload at the typical corner; release 1.0 drew 297.9 mW
+max = 230.0
