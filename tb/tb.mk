@@ -2,6 +2,7 @@
 
 BUILD ?= build
 BENCH_BUILD := $(BUILD)/bench
+BENCH_JOBS ?= 8
 
 # whole design, package first, then the SRAM simulation models
 BENCH_RTL = $(shell awk '!seen[$$0]++' rtl/rfe_expander.f rtl/rfe_slice.f rtl/rfe_top.f) sim/fakeram_256x128.v sim/fakeregfile_128x64.v
@@ -16,7 +17,7 @@ BENCH_PERIOD_NS := 0.7407
 $(BENCH_BUILD)/obj/Vrfe_tb: $(BENCH_RTL) $(BENCH_FILES)
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps --top-module rfe_tb -Wno-fatal -Wno-lint -Wno-style \
-	  --build-jobs 8 -Mdir $(BENCH_BUILD)/obj $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_BUILD)/obj $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_BUILD)/build.log; exit 1; }
 
 # A run passes when its last own line (the simulator's report lines begin
@@ -55,7 +56,7 @@ $(BANK_CHECKS_BUILD)/obj/Vrfe_tb: $(BANK_CHECKS_RTL) $(BENCH_FILES) $(BANK_CHECK
 	@grep -v '^rtl/\|^sim/' $(BANK_CHECKS_BUILD)/rtl.txt | sed 's/^/bank checks: RTL file replaced by /' || true
 	rm -rf $(BANK_CHECKS_BUILD)/obj
 	verilator --binary --timing --timescale 1ns/1ps --top-module rfe_tb -Wno-fatal -Wno-lint -Wno-style \
-	  --build-jobs 8 -Mdir $(BANK_CHECKS_BUILD)/obj $(BANK_CHECKS_RTL) $(BENCH_FILES) $(BANK_CHECKS_FILES) \
+	  --build-jobs $(BENCH_JOBS) -Mdir $(BANK_CHECKS_BUILD)/obj $(BANK_CHECKS_RTL) $(BENCH_FILES) $(BANK_CHECKS_FILES) \
 	  > $(BANK_CHECKS_BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(BANK_CHECKS_BUILD)/build.log; exit 1; }
 
@@ -119,7 +120,7 @@ define scan_compile
 	@start=$$(date +%s); \
 	verilator --binary --timing --timescale 1ns/1ps --top-module rfe_scan_tb +define+SCAN_$(2) \
 	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	  --build-jobs 8 -Mdir $(SCAN_BUILD)/$(1)/obj $^ > $(SCAN_BUILD)/$(1)/build.log 2>&1 \
+	  --build-jobs $(BENCH_JOBS) -Mdir $(SCAN_BUILD)/$(1)/obj $^ > $(SCAN_BUILD)/$(1)/build.log 2>&1 \
 	  || { tail -n 20 $(SCAN_BUILD)/$(1)/build.log; echo "scan shift $(1): compile failed"; exit 1; }; \
 	echo "scan shift $(1): compiled in $$(( $$(date +%s) - start )) s"
 endef
