@@ -26,7 +26,7 @@ layout_dir = $(BUILD)/rfe_$(1)/layout
 level_netlist = $(BUILD)/rfe_$(1)/synth/1_synth.v
 level_constraints = constraints/rfe_$(1).func.sdc constraints/rfe_common.sdc \
 	$(if $(filter top,$(1)),constraints/rfe_top_crossings.sdc)
-level_common = $(SCRIPTS)/common.tcl $(FLOW_DIR)/$(1)/settings.tcl rtl/common/rfe_pkg.sv \
+level_common = $(SCRIPTS)/common.tcl $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/$(1)/settings.tcl rtl/common/rfe_pkg.sv \
 	$(call level_constraints,$(1)) $(PNR_HOOKS)
 partition_views = $(foreach part,$(FLOW_PARTITIONS),$(addprefix $(call layout_dir,$(part))/rfe_$(part),.lef _slow.lib _fast.lib _typical.lib))
 
@@ -47,20 +47,14 @@ define session
 	  || { tail -n 20 $(@D)/$(3).log; exit 1; }
 endef
 
-# Outline of all levels from the partitions' measured areas
-$(BUILD)/plan/.sizes.stamp: $(SCRIPTS)/sizes.tcl $(call layout_dir,slice)/area.tcl $(call layout_dir,expander)/area.tcl FORCE
-	$(stamp)
-$(BUILD)/plan/sizes.tcl: $(BUILD)/plan/.sizes.stamp
-	$(TCLSH) $(SCRIPTS)/sizes.tcl
-
 define level_rules
 $(call layout_dir,$(1))/.measure.stamp: $(call level_netlist,$(1)) $(SCRIPTS)/measure.tcl $(SCRIPTS)/scan.tcl $(call level_common,$(1)) FORCE
 	$$(stamp)
 $(call layout_dir,$(1))/area.tcl: $(call layout_dir,$(1))/.measure.stamp
 	$$(call session,$(1),measure,measure)
 
-$(call layout_dir,$(1))/.floorplan.stamp: $(call level_netlist,$(1)) $(BUILD)/plan/sizes.tcl $(SCRIPTS)/floorplan.tcl \
-		$(SCRIPTS)/place_helpers.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(call level_common,$(1)) \
+$(call layout_dir,$(1))/.floorplan.stamp: $(call level_netlist,$(1)) $(SCRIPTS)/floorplan.tcl \
+		$(SCRIPTS)/place_helpers.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/pins.tcl $(call level_common,$(1)) \
 		$(if $(filter top,$(1)),$(partition_views)) FORCE
 	$$(stamp)
 $(call layout_dir,$(1))/1_floorplan.odb: $(call layout_dir,$(1))/.floorplan.stamp
@@ -119,7 +113,7 @@ $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/.gds.stamp
 	  -rd empty='fake(ram|regfile)_.*' -rd out=$$@ > $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
 
 $(call layout_dir,$(1))/.check.stamp: $(call layout_dir,$(1))/4_place.def $(FLOW_DIR)/check_floorplan.tcl \
-		$(BUILD)/plan/sizes.tcl $(FLOW_DIR)/$(1)/settings.tcl FORCE
+		$(FLOW_DIR)/outline.tcl $(FLOW_DIR)/$(1)/settings.tcl $(if $(filter top,$(1)),,$(call layout_dir,$(1))/area.tcl) FORCE
 	$$(stamp)
 $(call layout_dir,$(1))/check_floorplan.txt: $(call layout_dir,$(1))/.check.stamp
 	LEVEL=$(1) CHECK_DEF=$(call layout_dir,$(1))/4_place.def $(OPENROAD) -exit $(FLOW_DIR)/check_floorplan.tcl \

@@ -21,9 +21,7 @@ source $flow_dir/$level/settings.tcl
 # The interface ECO writes a revision of its own beside the base layout.
 set build [expr {[info exists ::env(LAYOUT_DIR)] ? [file normalize $::env(LAYOUT_DIR)] : "$root/build/$design/layout"}]
 file mkdir $build
-if {[file exists $root/build/plan/sizes.tcl]} {
-    source $root/build/plan/sizes.tcl
-}
+source $flow_dir/outline.tcl
 
 # Core M5 straps, laid by the grid and kept clear by the pins on M5
 set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
@@ -177,4 +175,26 @@ proc timing_summary {} {
     return [format "setup wns %.1f tns %.1f hold wns %.1f cells %d slvt %.1f%%" \
         [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
         [expr {1e12 * [sta::worst_slack_cmd min]}] $cells [expr {100 * [slvt_share]}]]
+}
+
+# SRAM pins: setup out of and into the SRAMs and hold into them, in ps, with
+# the worst slew at their clock pins, which the slow corner sets
+proc sram_pin_summary {} {
+    set srams [get_cells -hierarchical -filter "ref_name =~ fake*"]
+    set inputs [get_pins -of_objects $srams -filter "direction == input && !is_clock"]
+    set clocks [get_pins -of_objects $srams -filter is_clock]
+    set figures {}
+    foreach {delay corner ends} [list max slow [list -from $clocks] max slow [list -to $inputs] min fast [list -to $inputs]] {
+        set path [lindex [find_timing_paths -path_delay $delay -corner $corner {*}$ends -group_path_count 1] 0]
+        if {$path eq ""} {
+            lappend figures "none"
+        } else {
+            lappend figures [format "%.1f (%s)" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    set slew 0.0
+    foreach pin $clocks {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return [format "setup out of the SRAMs %s, into them %s, hold into them %s, clock pin slew %.1f" {*}$figures $slew]
 }

@@ -72,15 +72,6 @@ proc place_on_tracks {name master x y orientation direction} {
     return [list $x $y]
 }
 
-# Ports of a bus in bit order
-proc bus_ports {name} {
-    set ports [get_ports -quiet "${name}\[*\]"]
-    if {[llength $ports] == 0} { set ports [get_ports -quiet $name] }
-    set names {}
-    foreach port $ports { lappend names [get_full_name $port] }
-    return [lsort -dictionary $names]
-}
-
 # Die, core, rows and tracks
 proc outline {die core} {
     initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
@@ -120,15 +111,27 @@ proc up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# Stretches of an edge under the core's M5 straps, closed to pins on M5
-proc strap_exclusions {edge length} {
-    dict with ::m5_straps {
-        set exclusions {}
-        for {set start $offset} {$start < $length} {set start [expr {$start + $pitch}]} {
-            set from [expr {max(0.0, $start - 0.2)}]
-            set to [expr {min($length, $start + 2 * $width + $spacing + 0.2)}]
-            lappend exclusions -exclude $edge:$from-$to
-        }
+# Places the pins from a level's pin file, which must name exactly the ports
+# of the netlist
+proc place_fixed_pins {file} {
+    set input [open $file]
+    set text [read $input]
+    close $input
+    set listed {}
+    foreach {line name} [regexp -all -inline -line {^place_pin -pin_name \{([^\}]+)\}} $text] {
+        dict set listed $name 1
     }
-    return $exclusions
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        dict set ports [$bterm getName] 1
+    }
+    set unlisted [lsort -dictionary [lmap name [dict keys $ports] {expr {[dict exists $listed $name] ? [continue] : $name}}]]
+    set stale [lsort -dictionary [lmap name [dict keys $listed] {expr {[dict exists $ports $name] ? [continue] : $name}}]]
+    if {[llength $unlisted] || [llength $stale]} {
+        error "pins of [file tail $file]: [llength $unlisted] ports without an entry ([join [lrange $unlisted 0 9] {, }]),\
+               [llength $stale] entries without a port ([join [lrange $stale 0 9] {, }])"
+    }
+    source $file
+    puts "pins: [dict size $listed] placed from [file tail $file]"
 }

@@ -82,54 +82,13 @@ foreach {first second} $fifos {
     set pair_east [expr {$west_x - $macro_halo}]
 }
 
-# Pins
-# Hit stream on the west edge level with the expander's hit pins
-set hit_low [expr {$south_y + 84.0 + $macro_halo}]
-set hit_high [expr {$south_y + $expander_height - 84.0 - $macro_halo}]
-set_io_pin_constraint -region left:$hit_low-$hit_high -pin_names \
-    [concat hit_valid [bus_ports hit_data] hit_ready]
-
-# Feature stream, clk_score and its reset on the east edge beside the spine
-set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names \
-    [concat feat_valid [bus_ports feat_data] feat_last feat_status feat_ready]
-set score_y [snap [expr {$spine_low + 4.0}] 0.048]
-place_pin -pin_name clk_score -layer M4 -location [list $width [expr {$score_y + 0.012}]] -force_to_die_boundary
-place_pin -pin_name rst_score_n -layer M4 -location [list $width [expr {$score_y + 0.972}]] -force_to_die_boundary
-
-# clk_core and its reset at the mouth of the channel between the expander
-# and slice 2, about a slice height below the spine
-set channel_x [snap [expr {$expander_x + $expander_width + $channel / 2}] 0.048]
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$channel_x + 0.012}] 0] -force_to_die_boundary
-place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$channel_x + 0.972}] 0] -force_to_die_boundary
-
-# Test on the south edge, each partition's bits below it. A north slice's
-# chains run over its south neighbour on M7 to its ports at the spine.
-proc scan_bits {from to} {
-    set names {}
-    for {set bit $from} {$bit <= $to} {incr bit} {
-        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
-    }
-    return $names
-}
-set spine_chains [package_value SPINE_SCAN_CHAINS]
-set expander_chains [package_value EXPANDER_SCAN_CHAINS]
-set slice_chains [package_value SLICE_SCAN_CHAINS]
-set first_slice_bit [expr {$spine_chains + $expander_chains}]
-proc slice_bits {slice} {
-    set first [expr {$::first_slice_bit + $slice * $::slice_chains}]
-    return [scan_bits $first [expr {$first + $::slice_chains - 1}]]
-}
-set_io_pin_constraint -region bottom:$expander_x-[expr {$expander_x + $expander_width - 4.0}] \
-    -pin_names [scan_bits $spine_chains [expr {$first_slice_bit - 1}]]
-set_io_pin_constraint -region bottom:[expr {$west_slice_x + 4.0}]-[expr {$west_slice_x + $slice_width}] \
-    -pin_names [concat scan_en test_mode [scan_bits 0 [expr {$spine_chains - 1}]] [slice_bits 0] [slice_bits 2]]
-set_io_pin_constraint -region bottom:$east_slice_x-[expr {$east_slice_x + $slice_width}] \
-    -pin_names [concat [slice_bits 1] [slice_bits 3]]
-
-# The south pins keep off the stretches under the core's M5 straps, as the
-# slices' pins do, since the wires into them had to turn on M4 at the edge.
-place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers -min_distance 2 -min_distance_in_tracks \
-    {*}[strap_exclusions bottom $width]
+# Pins, as release 1.0 placed them
+# The hit stream lies on the west edge level with the expander's hit pins,
+# the feature stream, clk_score and its reset on the east edge beside the
+# spine, and clk_core with its reset at the mouth of the channel between the
+# expander and slice 2. The test pins run along the south edge, each
+# partition's scan bits below it, clear of the core's M5 straps.
+place_fixed_pins $flow_dir/top/pins.tcl
 
 # Spine outline for the checks
 set spine [list $spine_west $spine_low $spine_east $spine_high]
