@@ -24,7 +24,10 @@ bind rfe_bank rfe_bank_checks #(
   .w_marker           (w_marker),
   .w_row              (w_row),
   .readout_valid      (readout_valid),
+  .ram_read_clk       (u_ram.u_ram.rclk),
   .ram_read_enable    (u_ram.u_ram.ren_in),
+  .ram_write_clk      (u_ram.u_ram.wclk),
+  .ram_write_enable   (u_ram.u_ram.wen_in),
   .drain_valid        (rfe_slice.drain_valid),
   .drain_slot         (rfe_slice.drain_slot)
 );

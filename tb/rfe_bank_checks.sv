@@ -1,4 +1,4 @@
-// Drain, clock gate and SRAM read checks on one histogram bank
+// Drain, clock gate, SRAM read and SRAM port clock checks on one histogram bank
 module rfe_bank_checks
   import rfe_pkg::*;
 #(
@@ -35,7 +35,12 @@ module rfe_bank_checks
   input logic                    w_marker,
   input logic [6:0]              w_row,
   input logic                    readout_valid,
+
+  // SRAM pins
+  input logic                    ram_read_clk,
   input logic                    ram_read_enable,
+  input logic                    ram_write_clk,
+  input logic                    ram_write_enable,
 
   // the slice's drain report
   input logic                    drain_valid,
@@ -53,6 +58,17 @@ module rfe_bank_checks
   logic held_read_enable;
   logic held_increment_at_r;
   logic held_readout_at_r;
+
+  // SRAM port enables, taken mid-cycle
+  typedef struct packed {
+    logic judged;
+    logic read_enable;
+    logic write_enable;
+  } port_sample_t;
+
+  port_sample_t port_sample = '0;
+  port_sample_t port_sample_before = '0;
+  realtime port_sample_time = -1.0;
 
   // slice and bank from the instance path
   initial begin
@@ -116,6 +132,12 @@ module rfe_bank_checks
     held_increment_at_r = r_valid && !r_marker && !r_clear;
     held_readout_at_r = r_valid && r_read && r_clear;
 
+    port_sample_before = port_sample;
+    port_sample = '{judged: armed && rst_n && !scan_en,
+                    read_enable: ram_read_enable,
+                    write_enable: ram_write_enable};
+    port_sample_time = $realtime;
+
     // drain
     if (armed && rst_n && drain_valid && holds_increment(drain_slot)) begin
       $error("bank check slice %0d bank %0d cycle %0d: slot %0d reported drained with an increment of it still in the bank",
@@ -132,6 +154,34 @@ module rfe_bank_checks
     if (armed && held_read_enable && !held_increment_at_r && !held_readout_at_r) begin
       $error("bank check slice %0d bank %0d cycle %0d: SRAM read with no increment or readout read at R",
              slice_index, bank_index, cycle);
+    end
+  end
+
+  // The enables taken at the falling edge of clk are the ones that the SRAM
+  // takes at the next rising edge of a port clock, because they change only
+  // at rising edges. A port clock edge at the time of a falling edge of clk
+  // ends the pulse that began at the rising edge before it, so it is judged
+  // on the sample taken before that falling edge, whichever block runs first.
+  function automatic port_sample_t sample_at_edge();
+    return $realtime == port_sample_time ? port_sample_before : port_sample;
+  endfunction
+
+  // SRAM port clocks
+  always @(ram_read_clk) begin
+    port_sample_t sample;
+    sample = sample_at_edge();
+    if (sample.judged && !sample.read_enable) begin
+      $error("bank check slice %0d bank %0d cycle %0d: SRAM read clock %s with the read port idle",
+             slice_index, bank_index, cycle, ram_read_clk ? "rose" : "fell");
+    end
+  end
+
+  always @(ram_write_clk) begin
+    port_sample_t sample;
+    sample = sample_at_edge();
+    if (sample.judged && !sample.write_enable) begin
+      $error("bank check slice %0d bank %0d cycle %0d: SRAM write clock %s with the write port idle",
+             slice_index, bank_index, cycle, ram_write_clk ? "rose" : "fell");
     end
   end
 
