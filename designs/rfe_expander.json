@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/rfe_pkg.sv",
     "rtl/common/rfe_table_ram.sv",
+    "rtl/common/rfe_clock_gate.sv",
     "rtl/expander/rfe_expander_address.sv",
     "rtl/expander/rfe_expander_credits.sv",
     "rtl/expander/rfe_expander_decode.sv",
@@ -36,7 +37,6 @@
       "rtl/common/rfe_reset_sync.sv",
       "rtl/common/rfe_fifo_ram.sv",
       "rtl/common/rfe_bank_ram.sv",
-      "rtl/common/rfe_clock_gate.sv",
       "rtl/slice/rfe_bank.sv",
       "rtl/slice/rfe_bank_arbiter.sv",
       "rtl/slice/rfe_bin_map.sv",

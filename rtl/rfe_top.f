@@ -2,6 +2,7 @@ rtl/common/rfe_pkg.sv
 rtl/common/rfe_sync.sv
 rtl/common/rfe_reset_sync.sv
 rtl/common/rfe_fifo_ram.sv
+rtl/common/rfe_clock_gate.sv
 rtl/top/rfe_feature_fifo.sv
 rtl/top/rfe_feature_output.sv
 rtl/top/rfe_fifo_read.sv

@@ -7,16 +7,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set start [clock seconds]
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, which
-# clocks them well ahead of their bank's registers. They are hung on a leaf
-# of their registers' tree once it is built.
-set sram_clocks {}
+# SRAM port gates off the tree
+# Every SRAM clock pin has a clock gate of its own. The gates' clock inputs
+# come off their nets before the tree is built, so that the builder balances
+# the registers alone, and each gate is hung on the built tree below.
+set port_gates {}
 foreach master $macro_masters {
     foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter is_clock] {
         set iterm [sta::sta_to_db_pin $pin]
-        lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]
+            || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+            error "[get_full_name $pin] is not driven by a clock gate of its own"
+        }
+        set gate [$driver getInst]
+        set clock_input [$gate findITerm CLK]
+        lappend port_gates [list $gate $iterm [[$clock_input getNet] getName]]
+        $clock_input disconnect
     }
 }
 
@@ -24,12 +32,12 @@ foreach master $macro_masters {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
     {*}$tool_cts_options
 
-# Each SRAM's clock pins get a buffer of their own beside them, because the
-# pins load about as much as 80 register clock pins. The buffer hangs on the
-# tree of the pins' old net some levels above the leaf of the nearest
-# register. The SRAM inputs need about 50 ps of hold, so the earlier edge
-# saves hold buffers on every write and address pin, and it helps the read
-# path into the bank's D stage.
+# Each port gate stands beside its SRAM pin, because the pins load about as
+# much as 40 register clock pins each. Its clock input hangs on the tree of
+# its old net some levels above the leaf of the nearest register. The SRAM
+# inputs need about 50 ps of hold, so the earlier edge saves hold buffers on
+# every write and address pin, and it helps the read path into the bank's D
+# stage.
 proc tree_leaves {net} {
     set leaves {}
     set nets [list $net]
@@ -48,16 +56,14 @@ proc tree_leaves {net} {
     }
     return $leaves
 }
-set groups {}
-foreach item $sram_clocks {
-    lassign $item iterm net_name
-    dict lappend groups [list [[$iterm getInst] getName] $net_name] $iterm
-}
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-dict for {key iterms} $groups {
-    lassign $key inst_name net_name
-    lassign [[lindex $iterms 0] getAvgXY] found x y
+set gate_master [[ord::get_db] findMaster $sram_clock_gate]
+if {$gate_master eq "NULL"} {
+    error "no cell $sram_clock_gate"
+}
+foreach item $port_gates {
+    lassign $item gate sram_pin net_name
+    lassign [$sram_pin getAvgXY] found x y
     set best {}
     set best_distance {}
     foreach leaf [tree_leaves [$block findNet $net_name]] {
@@ -69,7 +75,7 @@ dict for {key iterms} $groups {
         }
     }
     if {$best eq {}} {
-        error "no register on the tree of $inst_name"
+        error "no register on the tree of [$gate getName]"
     }
     # A tree buffer beyond the reach would bring the edge later, not earlier.
     set net [$best getNet]
@@ -83,19 +89,25 @@ dict for {key iterms} $groups {
         if {(abs($sx - $x) + abs($sy - $y)) / double($dbu) > $sram_clock_reach} break
         set net $above
     }
-    set name [string map {\\ {} [ _ ] _ . _} $inst_name]_[[[lindex $iterms 0] getMTerm] getName]
-    set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$name]
-    set out [odb::dbNet_create $block sram_clk_$name]
-    $out setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    foreach iterm $iterms { $iterm connect $out }
-    $buffer setLocation [expr {$x - 2 * $dbu}] $y
-    $buffer setPlacementStatus PLACED
-    puts "cts: $inst_name clock from [$net getName]"
+    [$gate findITerm CLK] connect $net
+    if {[$gate getMaster] ne $gate_master} {
+        $gate swapMaster $gate_master
+    }
+
+    # in the channel at the pin edge, outside the halo
+    set sram_box [[$sram_pin getInst] getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    if {$x - [$sram_box xMin] < [$sram_box xMax] - $x} {
+        set gate_x [expr {[$sram_box xMin] - $halo - [$gate_master getWidth]}]
+    } else {
+        set gate_x [expr {[$sram_box xMax] + $halo}]
+    }
+    $gate setLocation $gate_x [expr {$y - [$gate_master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    puts "cts: [$gate getName] clock from [$net getName]"
 }
 detailed_placement
-puts "cts: [dict size $groups] SRAM clock buffers"
+puts "cts: [llength $port_gates] SRAM port gates on the tree, cell $sram_clock_gate"
 
 # Port budgets follow the tree's mean arrival from here on.
 set ::clock_tree_built 1
@@ -147,6 +159,7 @@ puts [format "cts: %d early leaves delayed, register arrivals %.1f to %.1f ps, m
 report_clock_skew > $reports/cts_tree_skew.rpt
 report_clock_latency > $reports/cts_tree_latency.rpt
 puts "cts tree: [timing_summary]"
+puts "cts tree sram pins: [sram_pin_summary]"
 
 # Repair at both corners
 repair_electrical
@@ -161,7 +174,9 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format full_clo
 report_clock_skew > $reports/cts_skew.rpt
 set summary [open $reports/cts_summary.txt w]
 puts $summary [timing_summary]
+puts $summary "sram pins: [sram_pin_summary]"
 close $summary
+puts "cts sram pins: [sram_pin_summary]"
 puts "cts: [expr {[clock seconds] - $start}] s, [timing_summary]"
 
 save_stage 5_1_cts

@@ -1,4 +1,4 @@
-# Hold repair in scan shift
+# Setup and hold repair in scan shift
 
 source [file dirname [info script]]/common.tcl
 
@@ -14,6 +14,15 @@ unset_case_analysis [get_ports test_mode]
 
 estimate_parasitics -placement
 puts "shift before: [timing_summary]"
+
+# In test mode the top's reset pins bypass the synchronizers and reach every
+# reset register under their 740.7 ps bound. The other stages repair setup in
+# functional mode only, where those paths end at the synchronizers, so the top
+# repairs them here. The partitions skip it, because with 5 ns clocks the
+# repair gives back the SLVT cells that their functional paths need.
+if {$shift_setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_hold
 detailed_placement
 check_placement

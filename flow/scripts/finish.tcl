@@ -46,5 +46,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set summary [open $reports/final_summary.txt w]
 puts $summary "all corners: [timing_summary]"
 puts $summary "antenna violations: $antennas"
+puts $summary "sram pins: [sram_pin_summary]"
 close $summary
 puts "finish: [expr {[clock seconds] - $start}] s, [timing_summary], $antennas antenna violations"

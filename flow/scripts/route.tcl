@@ -25,6 +25,7 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/grt_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/grt_hold.rpt
 puts "global route repaired: [expr {[clock seconds] - $start}] s, [timing_summary]"
+puts "global route sram pins: [sram_pin_summary]"
 save_stage 6_1_global_route
 
 # Detailed route

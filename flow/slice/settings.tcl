@@ -40,10 +40,14 @@ set sync_patterns {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
-# tree levels above a register leaf that drive an SRAM's clock buffer
+# tree levels above a register leaf that drive an SRAM port gate
 set sram_clock_lead 2
-set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_reach 30.0
+# The RTL's ICGx1 gave the SRAM clock pins 290 ps of slew at the slow corner
+# and 180 ps at the typical one, where sign-off allows 60 ps. ICGx8DC gives
+# 37 and 26 ps, and with its short delay the SRAM edge stays about 20 ps
+# ahead of the registers' mean arrival.
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
 # A leaf this much before the mean arrival gets one more buffer. It is an
 # RVT buffer, whose delay grows from the fast to the slow corner about as
 # much as that of the RVT clock gates (2.4 times, against 1.5 for LVT), so
@@ -69,3 +73,5 @@ set setup_margin 0.0
 # earlier 0.010 was 0.01 ps. The flow's final extraction and port budgets
 # read hold up to 6 ps better than sign-off does (run 021).
 set hold_margin 10
+# No setup repair in scan shift (cts_shift.tcl)
+set shift_setup_repair 0

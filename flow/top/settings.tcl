@@ -42,10 +42,13 @@ set sync_patterns {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
-# tree levels above a register leaf that drive an SRAM's clock buffer
+# tree levels above a register leaf that drive an SRAM port gate
 set sram_clock_lead 2
-set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_reach 30.0
+# The RTL's ICGx1 gave the SRAM clock pins 296 ps of slew at the slow corner
+# and 184 ps at the typical one, where sign-off allows 60 ps. ICGx8DC gives
+# 36 and 25 ps.
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
 # The top's leaves are balanced to the partitions' insertion delays and
 # get no extra buffers.
 set clock_leaf_early {}
@@ -68,6 +71,8 @@ set setup_margin 0.0
 # earlier 0.010 was 0.01 ps. The flow's final extraction and port budgets
 # read hold up to 6 ps better than sign-off does (run 021).
 set hold_margin 10
+# Setup repair in scan shift, for the reset pins' bypass paths (cts_shift.tcl)
+set shift_setup_repair 1
 
 # Power
 # The band is narrow enough that each 6 um channel keeps one M5 strap pair.

@@ -36,8 +36,8 @@ module rfe_expander
   input  logic                             stat_credit,
 
   // test
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                             scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                             test_mode,
   input  logic [EXPANDER_SCAN_CHAINS-1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -193,6 +193,7 @@ module rfe_expander
   rfe_expander_decode u_decode (
     .clk           (clk_core),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .advance       (advance),
     .head_valid    (head_valid),
     .head_data     (head_data),
@@ -297,6 +298,7 @@ module rfe_expander
   rfe_expander_table u_table (
     .clk                  (clk_core),
     .reset_n              (reset_n),
+    .scan_en              (scan_en),
     .advance              (advance),
     .table_enable         (table_enable),
     .table_write          (table_write),
@@ -333,6 +335,7 @@ module rfe_expander
   rfe_expander_records u_records (
     .clk                (clk_core),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .advance            (advance),
     .table_read_data0   (table_read_data0),
     .table_read_data1   (table_read_data1),
@@ -408,6 +411,7 @@ module rfe_expander
   rfe_expander_status u_status (
     .clk              (clk_core),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .hit_fire         (hit_fire),
     .close_fire       (close_fire),
     .status_fire      (status_fire),

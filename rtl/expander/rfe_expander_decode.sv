@@ -10,6 +10,7 @@ module rfe_expander_decode
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
   input  logic                  advance,
 
   // head of the input skid
@@ -49,6 +50,7 @@ module rfe_expander_decode
   logic       is_hit;
   logic       is_header;
   logic       is_data;
+  logic       table_data_clk;
 
   // word kind
   assign kind = head_data[HIT_KIND_LSB +: 2];
@@ -76,8 +78,17 @@ module rfe_expander_decode
       header_row <= head_data[TW_ROW_LSB +: 8];
       header_table <= head_data[TW_TABLE_BIT];
     end
-    if (take && is_data)
-      table_data <= head_data;
+  end
+
+  rfe_clock_gate u_table_data_gate (
+    .clk         (clk),
+    .enable      ((take && is_data) || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (table_data_clk)
+  );
+
+  always_ff @(posedge table_data_clk) begin
+    table_data <= head_data;
   end
 
   // item register

@@ -6,7 +6,7 @@
 // the first of its term, and buckets its position. The distance itself is taken
 // in the next stage, off this stage's loop through the slot state. A newly
 // opened slot reads as empty, so its stale state from an earlier document is
-// never used.
+// never used, and the latest hit is valid on every later hit of the document.
 module rfe_expander_proximity
   import rfe_pkg::*;
 (
@@ -49,7 +49,6 @@ module rfe_expander_proximity
 
   logic [23:0] last_position [NUM_SLOTS];
   logic [3:0]  last_term [NUM_SLOTS];
-  logic        last_valid [NUM_SLOTS];
   logic [23:0] other_position [NUM_SLOTS];
   logic        other_valid [NUM_SLOTS];
   logic [15:0] seen [NUM_SLOTS];
@@ -69,7 +68,7 @@ module rfe_expander_proximity
   // slot state read
   assign slot_last_position = last_position[in_slot];
   assign slot_last_term = last_term[in_slot];
-  assign slot_last_valid = !in_opened & last_valid[in_slot];
+  assign slot_last_valid = !in_opened;
   assign slot_other_position = other_position[in_slot];
   assign slot_other_valid = !in_opened & other_valid[in_slot];
   assign slot_seen = in_opened ? 16'd0 : seen[in_slot];
@@ -100,7 +99,6 @@ module rfe_expander_proximity
       end
       last_position[in_slot] <= in_position;
       last_term[in_slot] <= in_term;
-      last_valid[in_slot] <= 1'b1;
       seen[in_slot] <= slot_seen | (16'd1 << in_term);
     end
   end

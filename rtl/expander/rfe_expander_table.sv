@@ -4,6 +4,7 @@ module rfe_expander_table
 (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 scan_en,
   input  logic                 advance,
 
   // table pins
@@ -46,6 +47,8 @@ module rfe_expander_table
   // lanes 0 to 3
   rfe_table_ram u_table0 (
     .clk        (clk),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .enable     (table_enable[0]),
     .write      (table_write[0]),
     .address    (table_address0),
@@ -56,6 +59,8 @@ module rfe_expander_table
   // lanes 4 to 7
   rfe_table_ram u_table1 (
     .clk        (clk),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .enable     (table_enable[1]),
     .write      (table_write[1]),
     .address    (table_address1),

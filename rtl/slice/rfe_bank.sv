@@ -247,6 +247,8 @@ module rfe_bank
   // SRAM
   rfe_bank_ram u_ram (
     .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (r_read),
     .read_address  (r_row),
     .write_enable  (w_write),

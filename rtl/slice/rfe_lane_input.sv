@@ -64,11 +64,12 @@ module rfe_lane_input
 
   // storage
   // The queued entries and the pin entry form one list; a pop drops its
-  // first element, and whatever remains is kept.
+  // first element, and whatever remains is kept. The spine's credits keep
+  // the count at four or less, so the last entry never takes a fifth.
   always_ff @(posedge clk) begin
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
       if (pop) begin
-        if (k + 1 < int'(count)) begin
+        if (k + 1 < QUEUE_DEPTH && k + 1 < int'(count)) begin
           entries[k] <= entries[(k + 1) % QUEUE_DEPTH];
         end else if (k + 1 == int'(count) && in_valid) begin
           entries[k] <= in_entry;
@@ -78,6 +79,5 @@ module rfe_lane_input
       end
     end
   end
-
 
 endmodule

@@ -2,6 +2,7 @@
 module rfe_feature_fifo
   import rfe_pkg::*;
 (
+  input  logic         scan_en,
   input  logic         clk_core,
   input  logic         core_reset_n,
   input  logic         score_reset_core_n,
@@ -55,6 +56,7 @@ module rfe_feature_fifo
     .clk                   (clk_core),
     .reset_n               (core_reset_n),
     .score_reset_n         (score_reset_core_n),
+    .scan_en               (scan_en),
     .beat_valid            (beat_in_valid),
     .beat_data             (beat_in_data),
     .commit                (commit),
@@ -114,11 +116,14 @@ module rfe_feature_fifo
   // SRAMs, one 64-bit quarter of the beat each
   for (genvar quarter = 0; quarter < NUM_SLICES; quarter++) begin : gen_ram
     rfe_fifo_ram u_ram (
+      .scan_en       (scan_en),
       .write_clk     (clk_core),
+      .write_reset_n (core_reset_n),
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    (write_data[64*quarter +: 64]),
       .read_clk      (clk_score),
+      .read_reset_n  (score_reset_n),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (beat_out_data[64*quarter +: 64])

@@ -18,6 +18,7 @@ module rfe_fifo_write
   input  logic                                clk,
   input  logic                                reset_n,
   input  logic                                score_reset_n,
+  input  logic                                scan_en,
 
   // from the readout sequencer
   input  logic                                beat_valid,
@@ -53,6 +54,7 @@ module rfe_fifo_write
   logic [BEAT_POINTER_BITS-1:0]        used_beats;
   logic [DESCRIPTOR_POINTER_BITS-1:0]  used_descriptors;
   logic                                score_reset_seen;
+  logic                                beat_clk;
 
   assign both_reset = !reset_n && !score_reset_n;
 
@@ -65,11 +67,16 @@ module rfe_fifo_write
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      write_address <= write_beat[6:0];
-      write_data <= beat_data;
-    end
+  rfe_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    write_address <= write_beat[6:0];
+    write_data <= beat_data;
   end
 
   // beat and descriptor pointers

@@ -2,15 +2,17 @@
 //
 // An entry that meets an empty queue goes straight to the output register
 // when the slice has a credit, so the expander-to-spine and spine-to-slice
-// loops each stay at four registers. The expander's credit is returned in the
-// cycle the entry leaves for the output register. The slice's credits are
-// counted here, and a credit arriving from the slice can be spent in the same
-// cycle.
+// loops each stay at four registers. Stored entries shift in at entry 0 and
+// the oldest is at entry count - 1, so the storage loads only on a push, behind
+// one clock gate. The expander's credit is returned in the cycle the entry
+// leaves for the output register. The slice's credits are counted here, and a
+// credit arriving from the slice can be spent in the same cycle.
 module rfe_lane_queue
   import rfe_pkg::*;
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   // from the boundary register
   input  logic                write,
@@ -29,46 +31,44 @@ module rfe_lane_queue
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   logic [QUEUE_DEPTH-1:0][INC_BITS-1:0] entries;
-  logic [POINTER_BITS-1:0]              read_pointer;
-  logic [POINTER_BITS-1:0]              write_pointer;
   logic [COUNT_BITS-1:0]                count;
   logic [COUNT_BITS-1:0]                slice_credits;
   logic                                 inc_credit_q;
+  logic                                 entries_clk;
 
   logic                                 stored;
   logic                                 available;
   logic                                 send;
   logic                                 push;
   logic                                 pop;
+  logic [POINTER_BITS-1:0]              head_index;
   logic [INC_BITS-1:0]                  head;
 
   // send decision
   assign stored = (count != '0);
   assign available = stored || write;
   assign send = available && ((slice_credits != '0) || inc_credit_q);
-  assign head = stored ? entries[read_pointer] : write_data;
+  assign head_index = POINTER_BITS'(count - 1'b1);
+  assign head = stored ? entries[head_index] : write_data;
   assign pop = send && stored;
   assign push = write && !(send && !stored);
 
   // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= write_data;
-    end
+  rfe_clock_gate u_entries_gate (
+    .clk         (clk),
+    .enable      (push || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (entries_clk)
+  );
+
+  always_ff @(posedge entries_clk) begin
+    entries <= {entries[QUEUE_DEPTH-2:0], write_data};
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end

@@ -6,6 +6,7 @@ module rfe_spine
   input  logic                                         rst_core_n,
   input  logic                                         clk_score,
   input  logic                                         rst_score_n,
+  input  logic                                         scan_en,
   input  logic                                         test_mode,
 
   // resets of the partitions
@@ -111,6 +112,7 @@ module rfe_spine
       rfe_lane_queue u_queue (
         .clk         (clk_core),
         .reset_n     (core_reset_n),
+        .scan_en     (scan_en),
         .write       (queue_write[lane]),
         .write_data  (queue_data[lane]),
         .lane_credit (lane_credit[lane * NUM_SLICES + slice]),
@@ -125,6 +127,7 @@ module rfe_spine
   rfe_status_buffer u_status_buffer (
     .clk         (clk_core),
     .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
     .stat_valid  (stat_valid),
     .stat_data   (stat_data),
     .stat_credit (stat_credit),
@@ -177,6 +180,7 @@ module rfe_spine
 
   // feature FIFO
   rfe_feature_fifo u_fifo (
+    .scan_en            (scan_en),
     .clk_core           (clk_core),
     .core_reset_n       (core_reset_n),
     .score_reset_core_n (score_reset_core_n),
@@ -203,6 +207,7 @@ module rfe_spine
     .clk              (clk_score),
     .reset_n          (score_reset_n),
     .reset_async_n    (score_reset_async_n),
+    .scan_en          (scan_en),
     .record_available (record_available),
     .read_request     (read_request),
     .beat_valid       (beat_out_valid),

@@ -4,6 +4,7 @@ module rfe_status_buffer
 (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   scan_en,
 
   // expander pins
   input  logic                   stat_valid,
@@ -29,6 +30,7 @@ module rfe_status_buffer
   logic [POINTER_BITS-1:0]              read_pointer;
   logic [POINTER_BITS-1:0]              write_pointer;
   logic [COUNT_BITS-1:0]                count;
+  logic [DEPTH-1:0]                     entry_clk;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -43,11 +45,22 @@ module rfe_status_buffer
     data_q <= stat_data;
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (valid_q) begin
-      entries[write_pointer] <= data_q;
+  // storage, one clock gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic [STATUS_BITS-1:0] entry_q;
+
+    rfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((valid_q && write_pointer == POINTER_BITS'(entry)) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_q <= data_q;
     end
+
+    assign entries[entry] = entry_q;
   end
 
   always_ff @(posedge clk) begin

@@ -63,6 +63,7 @@ module rfe_top
     .rst_core_n         (rst_core_n),
     .clk_score          (clk_score),
     .rst_score_n        (rst_score_n),
+    .scan_en            (scan_en),
     .test_mode          (test_mode),
     .core_reset_n       (core_reset_n),
     .core_reset_async_n (core_reset_async_n),
