@@ -26,7 +26,9 @@ help:
 	@echo "make model       the Murphi models of the update protocol (outside CI)"
 	@echo "make place-all   every level through placement"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints of every level"
-	@echo "make checks      flat timing, ECO port budgets, keep-out wires, routed floorplan, IR drop across levels"
+	@echo "make checks      flat timing, ECO port budgets, keep-out wires, routed floorplan, SRAM clocks, IR drop across levels"
+	@echo "make power-groups each level's power by group and by unit, from the whole sign-off runs"
+	@echo "make dropin      both revisions' hand-off against an earlier release's (DROPIN_REFERENCE=its build/handoff)"
 	@echo "make eco-gds     the interface ECO revision's top from the routed base top (eco/)"
 	@echo "make eco-checks  flat timing, keep-out wires and IR drop across levels of the ECO revision"
 	@echo "make signoff     every level and the ECO rebuilt, the whole sign-off at each, and the checks"
@@ -89,8 +91,8 @@ include eco/eco.mk
 # The ECO revision's top is handed off beside the base levels.
 handoff: eco-handoff
 
-.PHONY: checks flat-timing $(addprefix flat-,$(FLAT_RUNS)) ir-sum keepout-wires final-check
-checks: flat-timing keepout-wires final-check ir-sum
+.PHONY: checks flat-timing $(addprefix flat-,$(FLAT_RUNS)) ir-sum keepout-wires final-check sram-clocks
+checks: flat-timing keepout-wires final-check sram-clocks ir-sum
 
 # Flat timing of all levels' routed netlists, one mode and corner a session,
 # with the interface ECO's port budgets measured in functional mode
@@ -111,7 +113,7 @@ keepout-wires:
 	$(LISTED) $(CHECKS)/keepout_wires.log
 
 # Floorplan, utilization, channels, keep-out and SLVT on the routed levels
-final-check:
+final-check: $(BUILD)/rfe_slice/layout/area.tcl $(BUILD)/rfe_expander/layout/area.tcl
 	mkdir -p $(CHECKS)
 	for level in $(LEVEL_NAMES); do \
 	  LEVEL=$$level CHECK_DEF=$(BUILD)/rfe_$$level/layout/final.def openroad -exit flow/check_floorplan.tcl \
@@ -119,6 +121,16 @@ final-check:
 	  grep -h 'utilization\|floorplan check' $(CHECKS)/final_check_$$level.log; \
 	  tclsh flow/checks/slvt_share.tcl $(BUILD)/rfe_$$level/layout/final.def 25 || exit 1; \
 	done
+
+# Every SRAM clock pin alone on its own port gate, at each routed level
+.PHONY: $(addprefix sram-clocks-,$(LEVEL_NAMES))
+sram-clocks: $(addprefix sram-clocks-,$(LEVEL_NAMES))
+$(addprefix sram-clocks-,$(LEVEL_NAMES)): sram-clocks-%:
+	mkdir -p $(CHECKS)
+	python3 flow/checks/sram_clocks.py $(BUILD)/rfe_$*/layout/final.def > $(CHECKS)/sram_clocks_$*.log 2>&1 || true
+	grep -h '^MISS' $(CHECKS)/sram_clocks_$*.log | head -n 20
+	tail -n 2 $(CHECKS)/sram_clocks_$*.log
+	$(LISTED) $(CHECKS)/sram_clocks_$*.log
 
 # Static IR drop added across the levels, from the whole sign-off runs
 ir-sum:
@@ -128,12 +140,38 @@ ir-sum:
 	cat $(CHECKS)/ir_sum.log
 	$(LISTED) $(CHECKS)/ir_sum.log
 
+# Power of each level by group and by unit, from the whole sign-off runs
+.PHONY: power-groups
+power-groups:
+	@failed=0; \
+	for level in rfe_slice rfe_expander rfe_top; do \
+	  python3 flow/checks/power_groups.py $(BUILD)/signoff/$$level/power/instances.tsv || failed=1; \
+	  echo; \
+	done; \
+	exit $$failed
+
+# Both revisions' hand-off against an earlier release's, which is built from
+# its own commit in a separate clone: DROPIN_REFERENCE is that build's
+# build/handoff folder.
+DROPIN_REFERENCE ?=
+.PHONY: dropin
+dropin:
+	@test -n "$(DROPIN_REFERENCE)" || { echo "dropin: DROPIN_REFERENCE must name the earlier release's build/handoff folder"; exit 1; }
+	mkdir -p $(CHECKS)
+	@failed=0; \
+	for revision in base eco; do \
+	  python3 flow/checks/dropin_compare.py $(DROPIN_REFERENCE)/$$revision $(HANDOFF)/$$revision \
+	    > $(CHECKS)/dropin_$$revision.log 2>&1 || failed=1; \
+	  echo "$$revision: $$(tail -n 1 $(CHECKS)/dropin_$$revision.log)"; \
+	done; \
+	exit $$failed
+
 # Every level from a clean build to GDS, the whole sign-off at each level and
 # the project's own checks. SIGNOFF_OPTIONS=--record writes the figures.
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff signoff-levels
 signoff:
-	rm -rf $(BUILD)/rfe_slice $(BUILD)/rfe_expander $(BUILD)/rfe_top $(BUILD)/rfe_top_eco $(BUILD)/plan $(BUILD)/signoff
+	rm -rf $(BUILD)/rfe_slice $(BUILD)/rfe_expander $(BUILD)/rfe_top $(BUILD)/rfe_top_eco $(BUILD)/signoff
 	$(MAKE) layout
 	$(MAKE) eco-gds
 	$(MAKE) handoff
@@ -141,6 +179,7 @@ signoff:
 	$(MAKE) checks eco-checks
 	$(MAKE) scan-all
 	$(MAKE) bank-checks
+	$(MAKE) power-groups
 
 signoff-levels:
 	signoff run signoff/rfe_slice.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_slice
@@ -155,7 +194,7 @@ signoff-levels:
 TEST := $(BUILD)/test
 TEST_JOBS ?= 5
 TEST_SETTINGS := FUNCTION_JOBS=3 TIMING_JOBS=4 EQ_THREADS=4
-TEST_LAYOUT_STEPS := check-all slvt-all early-all scan-all keepout-wires final-check \
+TEST_LAYOUT_STEPS := check-all slvt-all early-all scan-all keepout-wires final-check sram-clocks \
 	$(addprefix timing-,rfe_slice rfe_expander rfe_top) $(addprefix equiv-final-,slice expander top) \
 	$(addprefix flat-,$(FLAT_RUNS))
 TEST_ECO_STEPS := timing-rfe_top_eco equiv-final-eco eco-keepout handoff $(addprefix eco-flat-,$(FLAT_RUNS))

@@ -87,7 +87,7 @@ command = "make scan-slice"
 says = "MISS chain"
 needs = ["build/rfe_slice/layout/final.v"]
 
-# The three bank check faults below write their copies to build/faults/NAME. Remove that folder after
+# The bank check faults below write their copies to build/faults/NAME. Remove that folder after
 # running a build by hand, because sign-off copies build/ and the clean run would then use the fault.
 
 # The bank checks must catch slice mutant 0: slot 6 reported drained before bank 3 has written its increments.
@@ -113,6 +113,22 @@ build = '''mkdir -p build/faults/bank_read_always && cp rtl/slice/rfe_bank.sv bu
 command = "make bank-checks BANK_CHECKS_RTL_DIR=build/faults/bank_read_always"
 says = "SRAM read with no increment or readout read at R"
 needs = ["rtl/slice/rfe_bank.sv"]
+
+# The bank checks must catch an SRAM read clock gate that never stops.
+[[fault]]
+name = "bank_read_clock_held_open"
+build = '''mkdir -p build/faults/bank_read_clock_held_open && cp rtl/common/rfe_bank_ram.sv build/faults/bank_read_clock_held_open/ && sed -i "s/(read_enable || [!]rst_n)/(1'b1)/" build/faults/bank_read_clock_held_open/rfe_bank_ram.sv'''
+command = "make bank-checks BANK_CHECKS_RTL_DIR=build/faults/bank_read_clock_held_open"
+says = "SRAM read clock rose with the read port idle"
+needs = ["rtl/common/rfe_bank_ram.sv"]
+
+# The project's SRAM clock check must catch a bank SRAM whose read clock hangs on the bank's tree again.
+[[fault]]
+name = "sram_read_clock_on_tree"
+build = '''sed -i 's/ ( g_bank\\\[0\\\]\.u_bank\.u_ram\.u_ram rclk )//; s/( g_bank\\\[0\\\]\.u_bank\.u_ram\.u_read_gate\.u_icg CLK )/& ( g_bank\\[0\\].u_bank.u_ram.u_ram rclk )/' build/rfe_slice/layout/final.def'''
+command = "make sram-clocks-slice"
+says = "not alone on its port gate"
+needs = ["build/rfe_slice/layout/final.def"]
 
 [[allow]]
 what = "unread_input"
