@@ -193,7 +193,6 @@ module rfe_expander
   rfe_expander_decode u_decode (
     .clk           (clk_core),
     .reset_n       (reset_n),
-    .scan_en       (scan_en),
     .advance       (advance),
     .head_valid    (head_valid),
     .head_data     (head_data),
@@ -335,7 +334,6 @@ module rfe_expander
   rfe_expander_records u_records (
     .clk                (clk_core),
     .reset_n            (reset_n),
-    .scan_en            (scan_en),
     .advance            (advance),
     .table_read_data0   (table_read_data0),
     .table_read_data1   (table_read_data1),
@@ -411,7 +409,6 @@ module rfe_expander
   rfe_expander_status u_status (
     .clk              (clk_core),
     .reset_n          (reset_n),
-    .scan_en          (scan_en),
     .hit_fire         (hit_fire),
     .close_fire       (close_fire),
     .status_fire      (status_fire),

@@ -10,7 +10,6 @@ module rfe_expander_decode
 (
   input  logic                  clk,
   input  logic                  reset_n,
-  input  logic                  scan_en,
   input  logic                  advance,
 
   // head of the input skid
@@ -50,7 +49,6 @@ module rfe_expander_decode
   logic       is_hit;
   logic       is_header;
   logic       is_data;
-  logic       table_data_clk;
 
   // word kind
   assign kind = head_data[HIT_KIND_LSB +: 2];
@@ -78,17 +76,8 @@ module rfe_expander_decode
       header_row <= head_data[TW_ROW_LSB +: 8];
       header_table <= head_data[TW_TABLE_BIT];
     end
-  end
-
-  rfe_clock_gate u_table_data_gate (
-    .clk         (clk),
-    .enable      ((take && is_data) || !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (table_data_clk)
-  );
-
-  always_ff @(posedge table_data_clk) begin
-    table_data <= head_data;
+    if (take && is_data)
+      table_data <= head_data;
   end
 
   // item register

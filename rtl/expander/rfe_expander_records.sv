@@ -5,14 +5,12 @@
 // The queues that the item needs (lane * 4 + slice) are decoded here too, so
 // that the issue stage only compares them with the credits. The register here
 // always passes its item on, so it takes a bubble whenever the earlier stages
-// hold. Its item fields are clocked only with a valid item, since the issue
-// skid reads them only then.
+// hold.
 module rfe_expander_records
   import rfe_pkg::*;
 (
   input  logic                                 clk,
   input  logic                                 reset_n,
-  input  logic                                 scan_en,
   input  logic                                 advance,
 
   // table read data
@@ -53,7 +51,6 @@ module rfe_expander_records
   logic [NUM_LANES*NUM_SLICES-1:0]  queue;
   logic [NUM_LANES*BIN_BITS-1:0]    lane_bin;
   logic [NUM_LANES*WEIGHT_BITS-1:0] lane_weight;
-  logic                             item_clk;
 
   assign row_data = {table_read_data1, table_read_data0};
 
@@ -90,14 +87,7 @@ module rfe_expander_records
       item_valid <= valid_next;
   end
 
-  rfe_clock_gate u_item_gate (
-    .clk         (clk),
-    .enable      (valid_next || !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (item_clk)
-  );
-
-  always_ff @(posedge item_clk) begin
+  always_ff @(posedge clk) begin
     item_hit <= in_hit;
     item_kind <= in_kind;
     item_row <= in_row;

@@ -10,7 +10,6 @@ module rfe_expander_status
 (
   input  logic                   clk,
   input  logic                   reset_n,
-  input  logic                   scan_en,
 
   // issue events
   input  logic                   hit_fire,
@@ -42,8 +41,6 @@ module rfe_expander_status
   logic        close_seen;
   logic        status_seen;
   logic [STATUS_BITS-1:0] record;
-  logic        documents_clk;
-  logic        packets_clk;
 
   // credit pin register
   always_ff @(posedge clk) begin
@@ -85,40 +82,15 @@ module rfe_expander_status
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hits <= '0;
+      documents <= '0;
+      packets <= '0;
       open_documents <= '0;
     end else begin
       hits <= hits + {31'd0, hit_seen};
+      documents <= documents + {31'd0, close_seen};
+      packets <= packets + {31'd0, status_seen};
       open_documents <= open_documents + {4'd0, opened_seen} - {4'd0, close_seen};
     end
-  end
-
-  // document and packet counters, each gated by its own event
-  rfe_clock_gate u_documents_gate (
-    .clk         (clk),
-    .enable      (close_seen || !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (documents_clk)
-  );
-
-  rfe_clock_gate u_packets_gate (
-    .clk         (clk),
-    .enable      (status_seen || !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (packets_clk)
-  );
-
-  always_ff @(posedge documents_clk) begin
-    if (!reset_n)
-      documents <= '0;
-    else
-      documents <= documents + 1'b1;
-  end
-
-  always_ff @(posedge packets_clk) begin
-    if (!reset_n)
-      packets <= '0;
-    else
-      packets <= packets + 1'b1;
   end
 
   // record

@@ -13,7 +13,6 @@ module rfe_feature_output
   input  logic         clk,
   input  logic         reset_n,
   input  logic         reset_async_n,
-  input  logic         scan_en,
 
   // FIFO read side
   input  logic         record_available,
@@ -40,7 +39,6 @@ module rfe_feature_output
   logic [1:0]              write_pointer;
   logic [1:0]              count;
   logic [1:0]              in_flight;
-  logic [DEPTH-1:0]        entry_clk;
 
   logic                    load;
   logic                    load_beat;
@@ -69,27 +67,12 @@ module rfe_feature_output
   assign pop = load && stored;
   assign push = beat_valid && !(load && !stored);
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
-    logic [255:0] data_q;
-    logic         last_q;
-    logic         status_q;
-
-    rfe_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((beat_valid && write_pointer == 2'(entry)) || !reset_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[entry])
-    );
-
-    always_ff @(posedge entry_clk[entry]) begin
-      data_q <= beat_data;
-      last_q <= beat_last;
-      status_q <= beat_status;
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      entry_data[write_pointer] <= beat_data;
+      entry_last[write_pointer] <= beat_last;
+      entry_status[write_pointer] <= beat_status;
     end
-
-    assign entry_data[entry] = data_q;
-    assign entry_last[entry] = last_q;
-    assign entry_status[entry] = status_q;
   end
 
   always_ff @(posedge clk) begin

@@ -207,7 +207,6 @@ module rfe_spine
     .clk              (clk_score),
     .reset_n          (score_reset_n),
     .reset_async_n    (score_reset_async_n),
-    .scan_en          (scan_en),
     .record_available (record_available),
     .read_request     (read_request),
     .beat_valid       (beat_out_valid),
