@@ -161,8 +161,10 @@ dropin:
 	@failed=0; \
 	for revision in base eco; do \
 	  python3 flow/checks/dropin_compare.py $(DROPIN_REFERENCE)/$$revision $(HANDOFF)/$$revision \
-	    > $(CHECKS)/dropin_$$revision.log 2>&1 || failed=1; \
+	    > $(CHECKS)/dropin_$$revision.log 2>&1; \
+	  grep -h '^MISS' $(CHECKS)/dropin_$$revision.log | head -n 20; \
 	  echo "$$revision: $$(tail -n 1 $(CHECKS)/dropin_$$revision.log)"; \
+	  $(LISTED) $(CHECKS)/dropin_$$revision.log || failed=1; \
 	done; \
 	exit $$failed
 

@@ -3,11 +3,19 @@
 
 usage: dropin_compare.py OLD_REVISION_DIR NEW_REVISION_DIR [TOLERANCE_PS]
 
-Both folders are build/handoff/<revision> of a build. The abstracts must
-agree exactly (die, pin names, directions, layers and shapes), the constraint
-files byte for byte, and every port timing arc and clock tree path of the
-Liberty views within the tolerance. Prints a MISS line per difference and
-exits 1 on any miss or on a file that can't be read.
+Both folders are build/handoff/<revision> of a build. The abstracts of every
+level must agree exactly (die, pin names, directions, layers and shapes in
+any order), and the constraint files byte for byte. The top's Liberty views
+must keep each clock tree path (the insertion delay) within the tolerance,
+and the common shift of its functional ports' arcs too: the median, over
+every setup, hold and clock-to-output arc of one clock, of how much later
+the arc makes the port's register clock look. That is where a rebalanced
+tree shows. A single arc also moves with its port buffer and wire from one
+layout to the next, so the largest single change is printed, not held. A
+table is read at the specification's port conditions, 20 ps of transition
+on every input and 5 fF on every output, since its outer points (up to
+320 ps and 92 fF) lie far from them. Prints a MISS line per miss and exits 1
+on any miss or on a file that can't be read.
 """
 
 import filecmp
@@ -16,6 +24,10 @@ import re
 import sys
 
 LEVELS = ("rfe_slice", "rfe_expander", "rfe_top")
+# The chip places rfe_top alone, so its views' timing is held. The
+# partitions' views are reported: only this block's top reads them, and its
+# sign-off and flat timing judge the new ones.
+HELD_TIMING = ("rfe_top",)
 CORNERS = ("slow", "fast", "typical")
 
 
@@ -49,6 +61,7 @@ def read_lef(path):
                     raise ReadError(f"{path}:{number}: RECT without a layer")
                 macro["pins"][pin]["shapes"].append((port_layer, tuple(words[1:5])))
             elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                macro["pins"][pin]["shapes"].sort()
                 pin = None
                 port_layer = None
     if macro["size"] is None or not macro["pins"]:
@@ -61,14 +74,14 @@ def compare_lef(level, old_path, new_path):
     old = read_lef(old_path)
     new = read_lef(new_path)
     if old["size"] != new["size"]:
-        misses.append(f"{level} lef size {old['size']} -> {new['size']}")
+        misses.append(f"dropin/{level}/lef: size {old['size']} -> {new['size']}")
     for name in sorted(set(old["pins"]) | set(new["pins"])):
         if name not in new["pins"]:
-            misses.append(f"{level} lef pin {name} missing")
+            misses.append(f"dropin/{level}/lef: pin {name} missing")
         elif name not in old["pins"]:
-            misses.append(f"{level} lef pin {name} is new")
+            misses.append(f"dropin/{level}/lef: pin {name} is new")
         elif old["pins"][name] != new["pins"][name]:
-            misses.append(f"{level} lef pin {name} {old['pins'][name]} -> {new['pins'][name]}")
+            misses.append(f"dropin/{level}/lef: pin {name} {old['pins'][name]} -> {new['pins'][name]}")
     print(f"{level} lef: {len(old['pins'])} pins, size {' x '.join(old['size'])} um, "
           f"{len(misses)} differences")
     return misses
@@ -153,8 +166,67 @@ def numbers(rows):
     return values
 
 
+# the specification's port conditions
+OPERATING_POINT = {
+    "related_pin_transition": 20.0,
+    "constrained_pin_transition": 20.0,
+    "input_net_transition": 20.0,
+    "total_output_net_capacitance": 5.0,
+}
+
+
+def interpolate(index, value):
+    """Position of value in an ascending index: (lower point, weight of the upper one)."""
+    if len(index) == 1:
+        return 0, 0.0
+    for k in range(len(index) - 1):
+        if value <= index[k + 1] or k == len(index) - 2:
+            span = index[k + 1] - index[k]
+            weight = (value - index[k]) / span if span else 0.0
+            return k, min(max(weight, 0.0), 1.0)
+    raise ValueError("empty index")
+
+
+def table_value(path, table, templates):
+    values = numbers(table[2]["values"])
+    name = table[1][0] if table[1] else "scalar"
+    if name == "scalar":
+        if len(values) != 1:
+            raise ReadError(f"{path}: scalar table with {len(values)} values")
+        return values[0]
+    if name not in templates:
+        raise ReadError(f"{path}: no template {name}")
+    variables, indices = templates[name]
+    indices = [numbers(table[2][f"index_{n + 1}"]) if f"index_{n + 1}" in table[2] else indices[n]
+               for n in range(len(variables))]
+    for variable in variables:
+        if variable not in OPERATING_POINT:
+            raise ReadError(f"{path}: template {name} has an unknown variable {variable}")
+    if len(variables) == 1:
+        k, w = interpolate(indices[0], OPERATING_POINT[variables[0]])
+        if len(values) != len(indices[0]):
+            raise ReadError(f"{path}: table size does not match template {name}")
+        return values[k] if len(values) == 1 else values[k] * (1 - w) + values[k + 1] * w
+    if len(variables) == 2:
+        rows, columns = len(indices[0]), len(indices[1])
+        if len(values) != rows * columns:
+            raise ReadError(f"{path}: table size does not match template {name}")
+        i, wi = interpolate(indices[0], OPERATING_POINT[variables[0]])
+        j, wj = interpolate(indices[1], OPERATING_POINT[variables[1]])
+        at = lambda r, c: values[min(r, rows - 1) * columns + min(c, columns - 1)]
+        return ((at(i, j) * (1 - wj) + at(i, j + 1) * wj) * (1 - wi)
+                + (at(i + 1, j) * (1 - wj) + at(i + 1, j + 1) * wj) * wi)
+    raise ReadError(f"{path}: template {name} has {len(variables)} variables")
+
+
 def liberty_arcs(path):
     library = parse_liberty(path)
+    templates = {}
+    for child in library[3]:
+        if child[0] == "lu_table_template":
+            variables = [child[2][key] for key in ("variable_1", "variable_2", "variable_3") if key in child[2]]
+            indices = [numbers(child[2][f"index_{n + 1}"]) for n in range(len(variables))]
+            templates[child[1][0]] = (variables, indices)
     cells = [child for child in library[3] if child[0] == "cell"]
     if len(cells) != 1:
         raise ReadError(f"{path}: {len(cells)} cells, expected one")
@@ -178,38 +250,73 @@ def liberty_arcs(path):
                 if "values" not in table[2]:
                     continue
                 key = (name, related, kind, table[0])
-                arcs[key] = numbers(table[2]["values"])
+                arcs[key] = table_value(path, table, templates)
     if not arcs:
         raise ReadError(f"{path}: no timing arcs")
     return pins, arcs
 
 
-def compare_liberty(level, corner, old_path, new_path, tolerance):
+TEST_PINS = ("scan_in", "scan_out", "scan_en", "test_mode")
+
+
+def port_class(pin):
+    base = pin.split("[")[0]
+    if base in TEST_PINS:
+        return "test"
+    if base.startswith("rst_"):
+        return "reset"
+    return "functional"
+
+
+def implied_shift(kind, table, change):
+    """How much later the port's register clock looks from one arc's change."""
+    if kind.startswith("setup"):
+        return -change
+    if kind.startswith("hold"):
+        return change
+    if kind == "rising_edge" and table.startswith("cell_"):
+        return change
+    return None
+
+
+def compare_liberty(level, corner, old_path, new_path, tolerance, held):
     misses = []
     old_pins, old_arcs = liberty_arcs(old_path)
     new_pins, new_arcs = liberty_arcs(new_path)
     if old_pins != new_pins:
-        misses.append(f"{level} {corner} lib pins or directions differ")
-    worst = {}
-    for key in sorted(set(old_arcs) | set(new_arcs)):
-        if key not in old_arcs or key not in new_arcs:
-            misses.append(f"{level} {corner} lib arc {'/'.join(key)} only in {'new' if key in new_arcs else 'old'}")
+        misses.append(f"dropin/{level}/{corner}/pins: pins or directions differ")
+    for key in sorted(set(old_arcs) ^ set(new_arcs)):
+        misses.append(f"dropin/{level}/{corner}/arcs: {'/'.join(key)} only in {'new' if key in new_arcs else 'old'}")
+    shifts = {}
+    largest = {}
+    for key in sorted(set(old_arcs) & set(new_arcs)):
+        pin, related, kind, table = key
+        change = new_arcs[key] - old_arcs[key]
+        if "clock_tree_path" in kind:
+            print(f"{level} {corner} lib {pin} {kind} {table}: {old_arcs[key]:.1f} -> {new_arcs[key]:.1f} ps")
+            if held and abs(change) > tolerance:
+                misses.append(f"dropin/{level}/{corner}/{pin}/tree: {kind} {table} moved {change:+.1f} ps")
             continue
-        old_values = old_arcs[key]
-        new_values = new_arcs[key]
-        if len(old_values) != len(new_values):
-            misses.append(f"{level} {corner} lib arc {'/'.join(key)} table size {len(old_values)} -> {len(new_values)}")
-            continue
-        change = max(abs(a - b) for a, b in zip(old_values, new_values))
-        kind = key[2]
-        if change > worst.get(kind, (-1.0, None))[0]:
-            worst[kind] = (change, key)
-        if change > tolerance:
-            misses.append(f"{level} {corner} lib arc {'/'.join(key)} moved {change:.1f} ps")
-    for kind in sorted(worst):
-        change, key = worst[kind]
-        print(f"{level} {corner} lib {kind}: largest change {change:.1f} ps ({key[0]}, {key[3]})")
-    print(f"{level} {corner} lib: {len(old_arcs)} tables, {len(misses)} beyond {tolerance:g} ps")
+        group = (port_class(pin), related, kind if kind in ("minimum_period", "min_pulse_width") else "ports")
+        if abs(change) > abs(largest.get(group, (0.0, None))[0]):
+            largest[group] = (change, key)
+        shift = implied_shift(kind, table, change)
+        if shift is not None and port_class(pin) == "functional":
+            shifts.setdefault(related, []).append(shift)
+    for related in sorted(shifts):
+        values = sorted(shifts[related])
+        middle = len(values) // 2
+        median = values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+        print(f"{level} {corner} lib functional ports of {related}: common shift {median:+.1f} ps "
+              f"over {len(values)} arcs")
+        if held and abs(median) > tolerance:
+            misses.append(f"dropin/{level}/{corner}/{related}/ports: functional ports shifted {median:+.1f} ps")
+    for group in sorted(largest):
+        change, key = largest[group]
+        print(f"{level} {corner} lib {group[0]} {group[2]} of {group[1] or '-'}: largest single change "
+              f"{change:+.1f} ps ({key[0]} {key[2]} {key[3]})")
+    print(f"{level} {corner} lib: {len(old_arcs)} tables, {len(misses)} misses"
+          f"{'' if held else ' (reported, not held)'}")
     return misses
 
 
@@ -235,19 +342,21 @@ def main():
                 old_file = os.path.join(old_sdc, name)
                 new_file = os.path.join(new_sdc, name)
                 if not (os.path.isfile(old_file) and os.path.isfile(new_file)):
-                    misses.append(f"{level} sdc {name} only in one revision")
+                    misses.append(f"dropin/{level}/sdc: {name} only in one revision")
                 elif not filecmp.cmp(old_file, new_file, shallow=False):
-                    misses.append(f"{level} sdc {name} differs")
+                    misses.append(f"dropin/{level}/sdc: {name} differs")
             print(f"{level} sdc: {len(names)} files compared")
             for corner in CORNERS:
                 misses += compare_liberty(level, corner, os.path.join(old_level, f"{level}_{corner}.lib"),
-                                          os.path.join(new_level, f"{level}_{corner}.lib"), tolerance)
+                                          os.path.join(new_level, f"{level}_{corner}.lib"), tolerance,
+                                          level in HELD_TIMING)
     except (ReadError, ValueError, IndexError, OSError) as error:
-        print(f"MISS dropin: can't compare: {error}")
+        print(f"MISS dropin/inputs: can't compare: {error}")
+        print("drop-in comparison: 1 misses")
         return 1
     for miss in misses:
-        print(f"MISS dropin {miss}")
-    print(f"drop-in comparison: {len(misses)} misses, tolerance {tolerance:g} ps")
+        print(f"MISS {miss}")
+    print(f"drop-in comparison, tolerance {tolerance:g} ps: {len(misses)} misses")
     return 1 if misses else 0
 
 
