@@ -69,7 +69,7 @@ name = "bank_pins_to_die_edge"
 build = "sed -i '0,/u_ram.u_ram fakeregfile_128x64 + FIXED ( \\([0-9]*\\) 0 ) FN/s//u_ram.u_ram fakeregfile_128x64 + FIXED ( \\1 0 ) N/' build/rfe_slice/layout/4_place.def"
 command = "make slice-check-now"
 says = "faces the die's edge"
-needs = ["build/rfe_slice/layout/4_place.def"]
+needs = ["build/rfe_slice/layout/4_place.def", "build/rfe_slice/layout/area.tcl"]
 
 # The project's SLVT count must fail on a slice whose cells are all SLVT.
 [[fault]]
