@@ -53,9 +53,11 @@ $(call layout_dir,$(1))/.measure.stamp: $(call level_netlist,$(1)) $(SCRIPTS)/me
 $(call layout_dir,$(1))/area.tcl: $(call layout_dir,$(1))/.measure.stamp
 	$$(call session,$(1),measure,measure)
 
+# A partition's area measure is made with its floorplan, because the
+# floorplan check and its sign-off fault read it.
 $(call layout_dir,$(1))/.floorplan.stamp: $(call level_netlist,$(1)) $(SCRIPTS)/floorplan.tcl \
 		$(SCRIPTS)/place_helpers.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/pins.tcl $(call level_common,$(1)) \
-		$(if $(filter top,$(1)),$(partition_views)) FORCE
+		$(if $(filter top,$(1)),$(partition_views),$(call layout_dir,$(1))/area.tcl) FORCE
 	$$(stamp)
 $(call layout_dir,$(1))/1_floorplan.odb: $(call layout_dir,$(1))/.floorplan.stamp
 	$$(call session,$(1),floorplan,1_floorplan)
