@@ -138,3 +138,58 @@ After both revisions were signed off, the landed repository was read against the
      - medium
      - The hold margin is 10 ps at every level, with the reason in the settings. Hold now signs off at +9.7 to +13.6 ps.
      - run 021 (comparison table, before and after); run 022
+
+Release 1.1 review
+------------------
+
+The release 1.1 plan, which gates each SRAM port's clock on its own access and gates idle registers at release 1.0's outline, pins and speed, was read against the requirements and the implemented design, and the landed release 1.0 was read against what its notes claim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A clock gate is added, the clean build derives the slice, expander and die sizes again from the synthesized area, and the partition pins and the ECO's pin slots follow, while the die-area goals have under 1 um2 of room and the chip floorplan holds release 1.0's outline.
+     - high
+     - Release 1.0's sizes are fixed settings (flow/outline.tcl) and every pin is placed from a pin file written from release 1.0's routed DEF. The floorplan check still holds utilization to 62% and 64% within half a point against the fixed outline.
+     - run 026 (floorplans of the new RTL with release 1.0's DIEAREA, pins and macro places); the drop-in comparison of runs 027 and 028
+   * - P2
+     - With a gate between the bank clock and an SRAM clock pin, the clock-tree script finds no register on the pin's old net and stops, or, mended by walking upstream, hangs the pin back on the bank's tree and bypasses the gate.
+     - high
+     - The tree stage takes each port gate off its net, finds the registers through it, and hangs the gate where the SRAM's clock buffer hung. ``make sram-clocks`` checks on every routed level that each SRAM clock pin is the only load of its own gate.
+     - ``make sram-clocks`` and the fault ``sram_read_clock_on_tree`` (slice); runs 026 and 027
+   * - P3
+     - A gate at the leaf clocks the SRAM as late as the leaf net did in the first slice tree (merge loop -31.7 ps, 4,229 hold buffers, 100 to 128 ps of clock slew at the SRAM pins).
+     - high
+     - The gates sit two levels above the leaves, as ICGx8DC (ICGx1 gave 290 to 296 ps of slew at SS). Merge loop slack, SRAM input hold and clock pin slew are printed by every stage from the tree on.
+     - run 026 (merge loop +16.9 ps routed, SRAM hold +17.3 ps at global route, 36 ps of slew, 2,666 hold buffers against release 1.0's 3,213)
+   * - P4
+     - The top's figure adds four times ``u_slice0``'s run, and ``u_slice0`` takes about 2.4 of the workload's six increments a hit, so a saving that follows accesses is smaller than a uniform estimate, and a goal set from one would not be reachable.
+     - medium
+     - The goal of 230 mW was set from ``u_slice0``'s own access rates, and the plan and the release notes say how the block figure is made.
+     - runs 026 and 027 (power by level and group, flow/checks/power_groups.py)
+   * - P5
+     - Register gates move the mean clock arrival and the top's tree is rebalanced, while the SDC, written against the layout's own mean arrival, stays byte for byte the same, so an SDC comparison cannot see moved port timing.
+     - medium
+     - The drop-in comparison (``make dropin``) also compares every timing table of the Liberty views, port arcs and clock tree paths, within 20 ps.
+     - run 027 (both revisions against release 1.0 built from its commit in run 025)
+   * - P6
+     - The release 1.0 notes said that the release is tagged ``release-1.0``, but the landed repository holds no tag.
+     - low
+     - Each release is named by its commit in the release notes and the README, and the tag is no longer claimed.
+     - doc/release.rst
+   * - P7
+     - Release 1.0's hand-off checksums were compared in run 024 but committed nowhere, so a chip team that rebuilds the block has nothing to compare with.
+     - medium
+     - Each release's two checksum lists are kept in doc/checksums/, copied from ``make handoff``'s output of a clean build of the release commit.
+     - run 025 (release 1.0's lists, whose own digests begin 6220832b1eebc013 and 1912adf59b73366f); the release 1.1 release run
+   * - P8
+     - New gates could shut a register through reset, the expander's +1.4 ps could be read as the table path when it is the ``rst_core_n`` to ``reset_n`` path, and the bank faults planted by exact text could stop applying after the RTL changes.
+     - low
+     - Every new gate has the synchronous reset in its enable, the expander's table-to-record path is printed by the stage logs, and the bank faults were applied to the new RTL and caught.
+     - ``make xcheck``; run 026; the faults check of run 027

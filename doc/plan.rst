@@ -165,7 +165,7 @@ Each reset has one synchronizer at the top. It gives an output that is asserted 
 
 The minimum reset length is 14.8 ns, 16 ``clk_score`` and 20 ``clk_core`` cycles. It covers the two-flop synchronizer in each domain, the crossing into the other domain (three cycles of the other clock), the registered reset at the partition pins, and the emptying of the descriptor FIFO's eight entries on a score reset, with margin.
 
-Datapath registers have no reset, and control registers use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. The two pin flops with an asynchronous clear stay off the scan chains. Every bank's clock gate has the synchronous reset ORed into its enable, so the bank's flops see clock edges during reset and leave it known.
+Datapath registers have no reset, and control registers use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. The two pin flops with an asynchronous clear stay off the scan chains. Every clock gate has the synchronous reset of its domain ORed into its enable, so the gated flops see clock edges during reset and leave it known.
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 5 ns. Chains stay within one clock domain and hold at most 400 flops. They are stitched by location after a first global placement, with their ports at each partition boundary.
 
@@ -229,7 +229,34 @@ Power
 
 Static IR drop is held within 3% per rail. Since the drops of the levels add, it is shared out as 1.0% for the top and 2.0% for each partition. The analysis takes 1.0 mW for each bank SRAM, 1.4 mW for each table SRAM and 0.8 mW for each FIFO SRAM. Partitions route on M1 to M6 with their supply pins on M6 straps, and M5 straps over every SRAM reach its M4 supply pins. The top routes on M1 to M7, and only on M7 over the partitions. Its M7 straps are its supply pins and join the partitions' M6 straps. SLVT cells stay under 25% at each level.
 
-A partition draws its current through the V6 cuts where the top's M7 straps cross its M6 pins. With M7 pairs every 10.8 um a slice's pins sat 7.9 mV (1.13%) below the straps, so the top places them every 5.4 um. That still leaves about seven in ten M7 tracks over slice 1 for the ECO's feature wires. The rows of a FIFO SRAM pair's channel hold the SRAMs' pin logic and their clock buffers. The pairs are placed so that each channel's rows begin and end just past an M5 strap pair, since a channel whose rows ran 4.4 um beyond the last VDD strap dropped 9.6 mV at that end.
+Release 1.1 recovers power at release 1.0's outline, pins and speed, with a goal of at most 230 mW for the whole block on the workload at the typical corner (release 1.0: 297.9 mW). The block figure is the top's own cells, the expander's run and four times the slice's run. The slice's run measures ``u_slice0``, which is the busiest slice on the workload, because lanes 2 and 5 always land in it. It takes about 2.4 of a hit's six increments at 0.99 hits a cycle, so the block figure counts the busiest slice four times.
+
+Release 1.0's power went mostly to clocks that ran in cycles that did nothing. The SRAM views charge 1.345 pJ at every edge of a clock pin, enabled or not, which is 3.6 mW a pin at 1.35 GHz and 3.0 mW at 1.1 GHz. The bank SRAMs' pins hung on the bank's gated clock, which is open whenever anything is in the bank's pipeline (about 61% of cycles in ``u_slice0``), while a bank there reads and writes only about 0.38 words a cycle. The FIFO and table SRAMs' clocks were not gated at all, and the expander's and the top's 12,700 flops ran ungated. Each change of release 1.1 has its reason in that breakdown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Estimate before the change
+   * - a clock gate on each SRAM port (rfe_bank_ram, rfe_fifo_ram, rfe_table_ram), opened by the port's own enable
+     - SRAM clock pins drew 176 mW of the block's 298 mW
+     - 54 mW in the banks (16 pins a slice at 0.38 instead of 0.61 of the edges, four slices), 7 mW in the FIFO, none in the tables, which are read by every hit
+   * - one gate for each lane queue's storage in the spine (32 gates, 3,712 flops), which loads only on a push
+     - the storage held 3,712 ungated flops, and on the workload no entry is ever stored, since every increment flows through an empty queue
+     - 6.5 mW of flops and 1.3 mW of clock tree
+   * - gates on the status buffer entries (512 flops) and the FIFO's write data (263 flops)
+     - these load in 2% and 53% of their cycles
+     - 1.1 mW of flops and 0.2 mW of clock tree
+   * - the proximity tracker's ``last_valid`` and the slice lane queues' unreachable fifth-entry logic removed
+     - area recovery, since neither can act
+     - under 0.1 mW
+
+Gates on the expander's table row data, record-stage item fields and status counters (458 flops, about 0.4 mW) and on the output stage's prefetch entries (774 flops on ``clk_score``, about 1 mW) were built and taken out again. Each put a level of gating into its clock's tree, the expander's came out 19 ps later and ``clk_score``'s 57 ps later at the top, and that moved the port timing that the chip holds (run 026). The expander's other candidates (its per-slot proximity state, slot document ids, skid entries and table write data, about 2,660 flops and 3.9 mW) were not gated either. Their enable muxes would go, taking 372 um2 of cells out of the expander, whose outline is fixed at 64% utilization within half a point.
+
+Every new gate is the project's clock-gate wrapper with ``scan_en`` on its test enable, so that scan shift passes through it, and its enable includes the synchronous reset, as the bank gates' does. The SRAM port gates take the place of the buffer that release 1.0 gave each SRAM's clock pins, two levels above the leaf of the nearest register, so the SRAMs keep their early edge for the merge loop and for the 50 ps hold at their inputs. An ICGx1 there gave 290 to 296 ps of clock slew at SS, so the flow gives the port gates ICGx8DC cells (about 36 ps at SS).
+
+A partition draws its current through the V6 cuts where the top's M7 straps cross its M6 pins. With M7 pairs every 10.8 um a slice's pins sat 7.9 mV (1.13%) below the straps, so the top places them every 5.4 um. That still leaves about seven in ten M7 tracks over slice 1 for the ECO's feature wires. The rows of a FIFO SRAM pair's channel hold the SRAMs' pin logic and their port clock gates. The pairs are placed so that each channel's rows begin and end just past an M5 strap pair, since a channel whose rows ran 4.4 um beyond the last VDD strap dropped 9.6 mV at that end.
 
 Sizes
 -----
@@ -309,6 +336,8 @@ The outlines follow from the measured cell area. With C the synthesized cell are
 The die is 1.60 times as wide as it is high. The spine is about 284 x 50 um, and the keep-out lies at (96.0, 94.7) to (136.0, 124.7).
 
 These outlines are the levels' goals for die area from RTL freeze on: 10,645.8 um2 for the slice (138.83 x 76.68 um), 8,212.1 um2 for the expander (40.39 x 203.31 um) and 71,762.1 um2 for the top (339.01 x 211.68 um). The routed layouts have exactly these outlines.
+
+From release 1.1 on, the chip floorplan holds release 1.0's outline, pins and abstracts, so the outline is no longer derived on each build. The sizes above are fixed settings of the flow (flow/outline.tcl), and every pin is placed where release 1.0's routed layout has it, from a pin file per level (flow/slice/pins.tcl, flow/expander/pins.tcl and flow/top/pins.tcl, written once from release 1.0's routed DEFs by flow/scripts/pin_file.tcl). A floorplan stops if a port has no entry or an entry has no port. The floorplan check still measures the synthesized area against the fixed outline and holds the slice and the expander to 62% and 64% within half a point, so an RTL change that moves the area past that shows as a miss.
 
 Partition port budgets
 ----------------------
@@ -456,15 +485,27 @@ The sign-off command judges each level on its own. Our own scripts measure the r
      - ``xcheck``
      - no control output unknown after reset
      - ``feat_valid_without_reset`` (top)
-   * - drain rule, bank clock gate stop and SRAM reads inside every bank, in every testbench run (tb/rfe_bank_checks.sv)
+   * - drain rule, bank clock gate stop, SRAM reads and SRAM port clocks inside every bank, in every testbench run (tb/rfe_bank_checks.sv)
      - ``bank-checks``
-     - no increment of a drained slot left in a bank, no gated clock edge after an idle cycle, no SRAM read without an operation at R
-     - ``bank_drain_early``, ``bank_gate_held_open``, ``bank_read_always`` (slice)
+     - no increment of a drained slot left in a bank, no gated clock edge after an idle cycle, no SRAM read without an operation at R, no SRAM clock edge on a port that is not enabled
+     - ``bank_drain_early``, ``bank_gate_held_open``, ``bank_read_always``, ``bank_read_clock_held_open`` (slice)
+   * - every SRAM clock pin driven by its own port gate, alone on the gate's output, on each routed level (flow/checks/sram_clocks.py)
+     - ``sram-clocks``
+     - no miss
+     - ``sram_read_clock_on_tree`` (slice), a bank SRAM's read clock hung back on the bank's tree
+   * - power of each level by cell group and unit, from sign-off's per-instance list (flow/checks/power_groups.py)
+     - ``power-groups``
+     - the groups add up to the list's total within 0.1 mW
+     - the cases in tests/cases/power_groups
+   * - a revision's hand-off against an earlier release's: abstracts, constraints, and the Liberty views' port timing and clock tree paths (flow/checks/dropin_compare.py)
+     - ``dropin``
+     - abstracts and constraints equal, every timing table within 20 ps
+     - the base revision against the ECO revision, whose feature pins moved
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5d00ec6, the last commit that changed rtl/ or sim/. The whole sign-off runs, flat timing and the layout fixes that followed it called for no RTL change, since every miss they showed was mended in the constraints or the flow. From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit message, and the bench's coverage (90% of lines and branches) is checked in CI together with the mutants.
+Release 1.0's RTL was frozen at commit 5d00ec6. Release 1.1 reopened it for power, with the reasons given in the Power section and in each commit message: the SRAM port gates and the top's register gates (commit acd395e), and the removal of the expander's and the output stage's register gates, which moved port timing (commit 57e7ce9). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message, and the bench's coverage (90% of lines and branches) is checked in CI together with the mutants.
 
 Sign-off's bench may not reach inside the design, and its mutants check flattens each level, so the testbench's bank checks (``make bank-checks``) run outside it. They test the drain rule, the bank clock gates and the SRAM reads inside every bank (tests/cases/README.rst, Bank checks). Of the mutants that survived run 020, slice mutants 0, 5, 8, 96 and 97 and top mutants 24 and 111 each fail a bank check when applied by hand to a copy of the RTL. The other survivors (expander 25, slice 22 and 105, top 10 and 93) need states that the design never reaches, or a start state other than all ones, as tests/cases/README.rst, Mutants, explains.
 

@@ -1,7 +1,7 @@
 Hopkinsia-RFE release 1.0
 =========================
 
-Release 1.0 is the first hand-off of Hopkinsia-RFE to chip integration. It is commit 1cae452, tagged ``release-1.0``, signed off by release run 024 (runs/024-release-1.0.rst): one ``make signoff SIGNOFF_OPTIONS=--release``, the sign-off command with its release bars, from a fresh clone of that commit with an empty build folder. Every level of both revisions gave SIGNOFF PASS, with the outline goals in force and every recorded sign-off figure equal to run 022's, and every check of the project's own passed. Later commits change only the run records and the documents.
+Release 1.0 is the first hand-off of Hopkinsia-RFE to chip integration. It is commit 1cae452, signed off by release run 024 (runs/024-release-1.0.rst): one ``make signoff SIGNOFF_OPTIONS=--release``, the sign-off command with its release bars, from a fresh clone of that commit with an empty build folder. Every level of both revisions gave SIGNOFF PASS, with the outline goals in force and every recorded sign-off figure equal to run 022's, and every check of the project's own passed. Later commits change only the run records and the documents.
 
 Contents
 --------
@@ -19,7 +19,7 @@ Contents
      - the base's ``rfe_slice`` and ``rfe_expander``, ``rfe_top`` after the interface ECO (signed off as ``rfe_top_eco``)
      - east half of the north edge, 50% outside, with the hit stream at 52% in and 50% at ``hit_ready``
 
-For each revision ``make handoff`` collects every level's merged GDS, routed netlist, SPEF, abstract LEF, Liberty views at the slow, fast and typical corners, and the SDC of both modes, with one checksum list. Two clean builds of commit 1cae452, the release run's and a CI run's, gave the same checksum lists for both revisions (run 024). The integration notes list the files, the make target that rebuilds each, and the ECO's change list.
+For each revision ``make handoff`` collects every level's merged GDS, routed netlist, SPEF, abstract LEF, Liberty views at the slow, fast and typical corners, and the SDC of both modes, with one checksum list. Two clean builds of commit 1cae452, the release run's and a CI run's, gave the same checksum lists for both revisions (run 024). Both lists are kept in doc/checksums/ (``release-1.0-base.SHA256SUMS`` and ``release-1.0-eco.SHA256SUMS``), so that a rebuild can be compared with them by ``sha256sum -c`` in build/handoff/base and build/handoff/eco. The integration notes list the files, the make target that rebuilds each, and the ECO's change list.
 
 The RTL has been frozen since commit 5d00ec6. The ECO revision is a script on the routed base top and adds, moves or removes no cell.
 

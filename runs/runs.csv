@@ -53,3 +53,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024,2026-12-23,1cae452,rfe_top_eco,signoff,23.4,0,13.6,0,0,71762,release 1.0: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; features +95.3 ps flat
 024,2026-12-23,1cae452,all levels,ci,,,,,,,CI beside the release run: 31 of 31 passed in 1462 s; hand-off checksums of both revisions equal to the release run's
 024,2026-12-23,6d00003,all levels,ci,,,,,,,CI alone after the release notes: 31 of 31 passed in 1376 s (23 min); hand-off checksums equal to the release run's
+025,2026-12-23,1cae452,rfe_slice,signoff,5.1,0,9.7,0,0,10646,release 1.0 rebuilt as reference: 29 passed; lock fails on today's power goal; 56.42 mW
+025,2026-12-23,1cae452,rfe_expander,power,,,,,,8212,release 1.0 rebuilt as reference: power only; 20.81 mW
+025,2026-12-23,1cae452,rfe_top,power,,,,,,71762,release 1.0 rebuilt as reference: power only; own cells 51.44 mW; block 297.9 mW; hand-off lists in doc/checksums
+026,2026-12-23,acd395e,rfe_slice,timing,9.2,0,11.8,0,0,10646,SRAM port gates; sign-off timing group; power 36.79 mW (was 56.42)
+026,2026-12-23,acd395e,rfe_expander,timing,8.0,0,7.7,0,0,8212,table port gates and register gates; sign-off timing group; power 18.16 mW
+026,2026-12-23,acd395e,rfe_top,timing,69.7,0,12.4,0,0,71762,FIFO port gates and spine register gates; shift setup repair at the top; own cells 29.48 mW; block 194.8 mW
+026,2026-12-23,57e7ce9,rfe_top,finish,60.6,0,13.6,0,0,71762,expander and prefetch register gates out; drop-in: clk_score insertion +20.5 to +23.5 ps and feature ports +20.3 ps at SS, listed

@@ -1,0 +1,22 @@
+Hand-off checksums
+==================
+
+Each release keeps the checksum lists of its two hand-off packages here. They are generated, not written: ``make handoff`` writes build/handoff/base/SHA256SUMS for the base revision and build/handoff/eco/SHA256SUMS for the ECO revision (the ``eco-handoff`` step that ``make handoff`` runs), and the files here are copies of those, taken from a clean build of the release commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release
+     - Commit
+     - Build
+   * - ``release-1.0-base.SHA256SUMS``
+     - 1.0, base revision
+     - 1cae452
+     - run 025, a clean ``make signoff`` of that commit; the list's own SHA-256 begins 6220832b1eebc013
+   * - ``release-1.0-eco.SHA256SUMS``
+     - 1.0, ECO revision
+     - 1cae452
+     - the same run; the list's own SHA-256 begins 1912adf59b73366f
+
+To compare a rebuild, run ``sha256sum -c`` on the list in the revision's folder under build/handoff/. Every line must say OK.
