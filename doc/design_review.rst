@@ -157,7 +157,7 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
      - A clock gate is added, the clean build derives the slice, expander and die sizes again from the synthesized area, and the partition pins and the ECO's pin slots follow, while the die-area goals have under 1 um2 of room and the chip floorplan holds release 1.0's outline.
      - high
      - Release 1.0's sizes are fixed settings (flow/outline.tcl) and every pin is placed from a pin file written from release 1.0's routed DEF. The floorplan check still holds utilization to 62% and 64% within half a point against the fixed outline.
-     - run 026 (floorplans of the new RTL with release 1.0's DIEAREA, pins and macro places); the drop-in comparison of runs 027 and 028
+     - run 026 (floorplans of the new RTL with release 1.0's DIEAREA, pins and macro places); the drop-in comparison of runs 026 and 027
    * - P2
      - With a gate between the bank clock and an SRAM clock pin, the clock-tree script finds no register on the pin's old net and stops, or, mended by walking upstream, hangs the pin back on the bank's tree and bypasses the gate.
      - high
@@ -176,8 +176,8 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
    * - P5
      - Register gates move the mean clock arrival and the top's tree is rebalanced, while the SDC, written against the layout's own mean arrival, stays byte for byte the same, so an SDC comparison cannot see moved port timing.
      - medium
-     - The drop-in comparison (``make dropin``) also compares every timing table of the Liberty views, port arcs and clock tree paths, within 20 ps.
-     - run 027 (both revisions against release 1.0 built from its commit in run 025)
+     - The drop-in comparison (``make dropin``) also reads the Liberty views at the specification's port conditions and holds the top's clock tree paths, and the common shift of its functional ports' arcs for each clock, to 20 ps of release 1.0's.
+     - runs 026 and 027 (both revisions against release 1.0 built from its commit in run 025); the comparison shows the top's clk_score still 20 to 24 ps late, listed in signoff/pending
    * - P6
      - The release 1.0 notes said that the release is tagged ``release-1.0``, but the landed repository holds no tag.
      - low
@@ -187,7 +187,7 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
      - Release 1.0's hand-off checksums were compared in run 024 but committed nowhere, so a chip team that rebuilds the block has nothing to compare with.
      - medium
      - Each release's two checksum lists are kept in doc/checksums/, copied from ``make handoff``'s output of a clean build of the release commit.
-     - run 025 (release 1.0's lists, whose own digests begin 6220832b1eebc013 and 1912adf59b73366f); the release 1.1 release run
+     - run 025 (release 1.0's lists, whose own digests begin 6220832b1eebc013 and 1912adf59b73366f)
    * - P8
      - New gates could shut a register through reset, the expander's +1.4 ps could be read as the table path when it is the ``rst_core_n`` to ``reset_n`` path, and the bank faults planted by exact text could stop applying after the RTL changes.
      - low

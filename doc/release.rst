@@ -1,10 +1,70 @@
-Hopkinsia-RFE release 1.0
-=========================
+Hopkinsia-RFE release notes
+===========================
 
-Release 1.0 is the first hand-off of Hopkinsia-RFE to chip integration. It is commit 1cae452, signed off by release run 024 (runs/024-release-1.0.rst): one ``make signoff SIGNOFF_OPTIONS=--release``, the sign-off command with its release bars, from a fresh clone of that commit with an empty build folder. Every level of both revisions gave SIGNOFF PASS, with the outline goals in force and every recorded sign-off figure equal to run 022's, and every check of the project's own passed. Later commits change only the run records and the documents.
+Release 1.1, in preparation
+---------------------------
+
+Release 1.1 is meant as a drop-in replacement for release 1.0 that draws less power: the same die, pins, pin order, port timing, clocks, power grid and partition outlines, with every level of both revisions signed off again. It is not released yet. The drop-in comparison does not hold at the top's ``clk_score``, the expander misses setup by 1.3 ps on its reset path, and no whole sign-off of the candidate (commit d5f2c36, run 027) has passed. Both misses stand in signoff/pending.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 drew 297.9 mW on the workload at the typical corner, and 176 mW of it went into SRAM clock pins, which the SRAM views charge at every edge whether or not the port is enabled (run 025). Release 1.1 gives every SRAM port a clock gate of its own, opened only in a cycle that accesses that port: the bank SRAMs' read and write ports, the FIFO SRAMs' write and read ports, and the table SRAMs. The gates take the place of the clock buffers that release 1.0 hung two levels above the register leaves, so the SRAMs keep their early edge. The top also gates its lane queues' storage (on the workload every increment flows through an empty queue, so the storage never loads), its status buffer entries and the FIFO's write data. The proximity tracker's redundant ``last_valid`` and the slice lane queues' unreachable fifth-entry logic are gone. Gates on the expander's registers and on the output stage's prefetch entries were built and taken out again, because they moved the expander's and ``clk_score``'s trees and with them the port timing (run 026).
+
+The outline and every pin are now fixed settings of the flow, equal to release 1.0's, so that an RTL change cannot move them.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0 (run 025)
+     - Release 1.1 candidate (run 027)
+   * - ``rfe_slice`` (``u_slice0``'s run)
+     - 56.42 mW
+     - 36.79 mW
+   * - ``rfe_expander``
+     - 20.81 mW
+     - 18.72 mW
+   * - ``rfe_top``'s own cells
+     - 51.44 mW
+     - 30.34 mW
+   * - block (goal at most 230 mW)
+     - 297.9 mW
+     - 196.2 mW
+
+By group, the SRAM clock pins fell from 176.1 to 84.0 mW, the flops from 51.4 to 43.5 mW and the clock tree buffers from 22.0 to 19.9 mW. The SRAM power that the specification states (38.0 mW) and the SRAM leakage (4.9 mW) are unchanged.
+
+The block figure is the top's own cells, the expander's run and four times the slice's run. The slice's run measures ``u_slice0``, the busiest slice on the workload (lanes 2 and 5 always land in it), so the figure counts the busiest slice four times and is above what the block draws. The SRAM views charge their clock pins at every edge, so the SRAM share of the saving is what this model gives. On silicon the saving depends on the real macros' power when deselected.
+
+Drop-in comparison
+~~~~~~~~~~~~~~~~~~
+
+``make dropin`` compares both revisions' hand-off with release 1.0 built from commit 1cae452 (run 025). Every level's abstract (size, pin names, directions, layers and shapes) and every constraint file are equal. For the top, which the chip places, the comparison holds each clock's insertion delay and the common shift of its functional ports' timing arcs to 20 ps, read at the specification's port conditions. ``clk_core`` holds (insertion 8 to 13 ps earlier, ports' common shift -7.9 ps at SS). ``clk_score`` does not: its earliest insertion is 20.5 to 23.5 ps later at SS and the feature stream's arcs show a common shift of +20.3 ps (base) and +24.7 ps (ECO). The tree builder gave ``clk_score`` a fourth level over the same 1,090 registers. Both misses stand in signoff/pending.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Nothing checks that the top's register gates and the table and FIFO port gates stop. Mutants that hold the FIFO write data gate or table 0's port gate open survive (top 94, expander 4), and they cost only power. The bank checks cover the bank gates and the bank SRAM port clocks.
+- The guard that keeps a slice lane queue's last entry from taking a fifth makes an equivalent mutant (top 6), which no test can catch.
+- The spine's lane queues never store an entry on the workload, so their storage gate saves power only because every increment flows through. A workload with bank conflicts stores entries and draws more.
+- flow/checks/power_groups.py counts a partition at the figure of the report it finds in the folder beside the top's, whatever run left it there.
+
+Not checked, or estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The items of release 1.0 below stand. In addition, the SRAM power saving rests on the views' clock pin power, the power figures on the workload's activity, and the block figure on four copies of ``u_slice0``. The release 1.1 candidate has not had a whole sign-off of the expander, the top or the ECO revision.
+
+Release 1.0
+-----------
+
+
+Release 1.0 was the first hand-off of Hopkinsia-RFE to chip integration. It is commit 1cae452, signed off by release run 024 (runs/024-release-1.0.rst): one ``make signoff SIGNOFF_OPTIONS=--release``, the sign-off command with its release bars, from a fresh clone of that commit with an empty build folder. Every level of both revisions gave SIGNOFF PASS, with the outline goals in force and every recorded sign-off figure equal to run 022's, and every check of the project's own passed. The commits after it up to 2f93a2e changed only the run records and the documents.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +81,10 @@ Contents
 
 For each revision ``make handoff`` collects every level's merged GDS, routed netlist, SPEF, abstract LEF, Liberty views at the slow, fast and typical corners, and the SDC of both modes, with one checksum list. Two clean builds of commit 1cae452, the release run's and a CI run's, gave the same checksum lists for both revisions (run 024). Both lists are kept in doc/checksums/ (``release-1.0-base.SHA256SUMS`` and ``release-1.0-eco.SHA256SUMS``), so that a rebuild can be compared with them by ``sha256sum -c`` in build/handoff/base and build/handoff/eco. The integration notes list the files, the make target that rebuilds each, and the ECO's change list.
 
-The RTL has been frozen since commit 5d00ec6. The ECO revision is a script on the routed base top and adds, moves or removes no cell.
+Release 1.0's RTL was frozen at commit 5d00ec6. The ECO revision is a script on the routed base top and adds, moves or removes no cell.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 These were found and left as they are, because the RTL is frozen and none of them changes what is seen at the ports.
 
@@ -33,7 +93,7 @@ These were found and left as they are, because the RTL is frozen and none of the
 - Sign-off's testbench may not reach inside the design, and its mutants check flattens the level, so the mutants that hold a bank's clock gate open, read a bank SRAM in every cycle or report a drain early survive there. The project's own bank checks (``make bank-checks``) cover the drain rule, the gating and the SRAM reads on the RTL, and catch those mutants when they are applied to a copy.
 
 Not checked, or estimates
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - DRC runs on the windows that the sign-off command draws (150 of 748 at the top), not on the whole die.
 - ASAP7 ships no LVS deck, so LVS traces the metal to the cells' pins.
@@ -41,6 +101,6 @@ Not checked, or estimates
 - The scan simulation shifts through every chain with zero delay. Capture was not simulated, and the ECO revision's chains were not simulated on their own, since its netlist as the scan simulation reads it is the base's.
 
 Open items
-----------
+~~~~~~~~~~
 
-Nothing is open against the specification or its locked limits: every level of both revisions signs off, and signoff/pending is empty. The items under "Not checked, or estimates" stay as they are written there.
+At release 1.0 nothing was open against the specification or its locked limits: every level of both revisions signed off, and signoff/pending was empty. The items under "Not checked, or estimates" stood as they are written there.

@@ -60,3 +60,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,2026-12-23,acd395e,rfe_expander,timing,8.0,0,7.7,0,0,8212,table port gates and register gates; sign-off timing group; power 18.16 mW
 026,2026-12-23,acd395e,rfe_top,timing,69.7,0,12.4,0,0,71762,FIFO port gates and spine register gates; shift setup repair at the top; own cells 29.48 mW; block 194.8 mW
 026,2026-12-23,57e7ce9,rfe_top,finish,60.6,0,13.6,0,0,71762,expander and prefetch register gates out; drop-in: clk_score insertion +20.5 to +23.5 ps and feature ports +20.3 ps at SS, listed
+027,2026-12-24,57e7ce9,rfe_slice,signoff,9.2,0,11.8,0,0,10646,whole sign-off from a fresh clone: 28 passed; faults 6 of 8 (no scan model of ICGx8DC; no area measure in a clean build); 36.79 mW
+027,2026-12-24,d5f2c36,all levels,ci,,,,,,,CI: 31 of 32 in 1170 s; timing-rfe_expander -1.3 ps on rst_core_n to reset_n (listed)
+027,2026-12-24,d5f2c36,rfe_expander,timing,-1.3,-1.3,10.6,0,0,8212,CI timing group; power 18.72 mW
+027,2026-12-24,d5f2c36,rfe_top,timing,84.9,0,12.2,0,0,71762,CI timing group; own cells 30.34 mW; block 196.2 mW against 230; drop-in clk_score +20.3 to +24.7 ps (listed)
+027,2026-12-24,d5f2c36,rfe_top_eco,timing,39.8,0,12.2,0,0,71762,CI timing group; ECO budgets +44.1/+80.1/+94.3 ps flat
