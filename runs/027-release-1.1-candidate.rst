@@ -107,4 +107,6 @@ Drop-in comparison
 
 Every level's abstract and every constraint file is equal to release 1.0's. The top's ``clk_core`` insertion is 8 to 13 ps earlier and its ports' common shift -7.9 ps at SS. The ``clk_score`` miss is run 026's, and stands in signoff/pending.
 
+With the expander's miss listed, ``.ci/run`` in a fresh clone of commit 1ff90b1 (the candidate with this record) passed 32 of 32 steps in 1149 s, the expander's timing step as SIGNOFF OPEN with that one item.
+
 Not run: a whole sign-off of the expander, the top and the ECO revision on the candidate, and the release run.

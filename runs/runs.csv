@@ -65,3 +65,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,2026-12-24,d5f2c36,rfe_expander,timing,-1.3,-1.3,10.6,0,0,8212,CI timing group; power 18.72 mW
 027,2026-12-24,d5f2c36,rfe_top,timing,84.9,0,12.2,0,0,71762,CI timing group; own cells 30.34 mW; block 196.2 mW against 230; drop-in clk_score +20.3 to +24.7 ps (listed)
 027,2026-12-24,d5f2c36,rfe_top_eco,timing,39.8,0,12.2,0,0,71762,CI timing group; ECO budgets +44.1/+80.1/+94.3 ps flat
+027,2026-12-24,1ff90b1,all levels,ci,,,,,,,CI with the expander's miss listed: 32 of 32 passed in 1149 s
