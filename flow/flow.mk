@@ -98,7 +98,12 @@ $(call layout_dir,$(1))/.route.stamp: $(call layout_dir,$(1))/5_cts.odb $(SCRIPT
 $(call layout_dir,$(1))/6_route.odb: $(call layout_dir,$(1))/.route.stamp
 	$$(call session,$(1),route,6_route)
 
-$(call layout_dir,$(1))/.finish.stamp: $(call layout_dir,$(1))/6_route.odb $(SCRIPTS)/finish.tcl $(call level_common,$(1)) FORCE
+$(call layout_dir,$(1))/.vt_swap.stamp: $(call layout_dir,$(1))/6_route.odb $(SCRIPTS)/vt_swap.tcl $(call level_common,$(1)) FORCE
+	$$(stamp)
+$(call layout_dir,$(1))/6_3_vt_swap.odb: $(call layout_dir,$(1))/.vt_swap.stamp
+	$$(call session,$(1),vt_swap,6_3_vt_swap)
+
+$(call layout_dir,$(1))/.finish.stamp: $(call layout_dir,$(1))/6_3_vt_swap.odb $(SCRIPTS)/finish.tcl $(call level_common,$(1)) FORCE
 	$$(stamp)
 $(call layout_dir,$(1))/7_final.odb: $(call layout_dir,$(1))/.finish.stamp
 	$$(call session,$(1),finish,7_final)

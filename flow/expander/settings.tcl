@@ -40,6 +40,8 @@ set sync_patterns {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
+# Clocks rebuilt with a set number of sinks a leaf cluster (cts.tcl): none
+set clock_cluster_sizes {}
 # tree levels above a register leaf that drive an SRAM port gate
 set sram_clock_lead 2
 set sram_clock_reach 30.0
@@ -49,6 +51,8 @@ set sram_clock_reach 30.0
 # above them lie beyond the reach, so the SRAM edge trails the registers'
 # mean arrival by about 55 ps.
 set sram_clock_gate ICGx8DC_ASAP7_75t_L
+# Tree buffers that drive port gates keep the builder's size (cts.tcl).
+set sram_gate_driver_like_siblings 0
 # A leaf this much before the mean arrival gets one more buffer. It is an
 # RVT buffer, whose delay grows from the fast to the slow corner about as
 # much as that of the RVT clock gates (2.4 times, against 1.5 for LVT), so
@@ -76,3 +80,10 @@ set setup_margin 0.0
 set hold_margin 10
 # No setup repair in scan shift (cts_shift.tcl)
 set shift_setup_repair 0
+
+# Threshold swaps on the routed database (vt_swap.tcl): paths under this
+# setup slack at the slow corner, in ps, and the hold slack at the fast
+# corner that no swap may take the worst end under. Flat timing read hold
+# inside a block 4 to 6 ps worse than the block alone.
+set vt_swap_setup_margin 5.0
+set vt_swap_hold_floor 6.0

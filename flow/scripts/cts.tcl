@@ -32,6 +32,14 @@ foreach master $macro_masters {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
     {*}$tool_cts_options
 
+# Clocks whose register leaves hold a set number of sinks each: their trees
+# are built once more on their own, which leaves the other trees as built.
+foreach {clock size} $clock_cluster_sizes {
+    clock_tree_synthesis -clk_nets $clock -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -sink_clustering_size $size {*}$tool_cts_options
+    puts "cts: $clock built again with $size sinks a leaf cluster"
+}
+
 # Each port gate stands beside its SRAM pin, because the pins load about as
 # much as 40 register clock pins each. Its clock input hangs on the tree of
 # its old net some levels above the leaf of the nearest register. The SRAM
@@ -106,8 +114,37 @@ foreach item $port_gates {
     $gate setPlacementStatus PLACED
     puts "cts: [$gate getName] clock from [$net getName]"
 }
+
+# Each gate's clock pin loads about 6 fF, as much as seven register clock
+# pins, and the tree was sized without them. Where the setting asks, every
+# tree buffer that drives a port gate takes the largest cell among its
+# siblings, the buffers on the same net above it, as the builder would have
+# sized it with that load.
+set resized_drivers 0
+if {$sram_gate_driver_like_siblings} {
+    foreach item $port_gates {
+        set gate [lindex $item 0]
+        set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set parent [[$buffer findITerm A] getNet]
+        set largest [$buffer getMaster]
+        foreach iterm [$parent getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]] && [$master getWidth] > [$largest getWidth]} {
+                set largest $master
+            }
+        }
+        if {$largest ne [$buffer getMaster]} {
+            puts "cts: [$buffer getName] [[$buffer getMaster] getName] -> [$largest getName], it drives [$gate getName]"
+            $buffer swapMaster $largest
+            incr resized_drivers
+        }
+    }
+}
 detailed_placement
-puts "cts: [llength $port_gates] SRAM port gates on the tree, cell $sram_clock_gate"
+puts "cts: [llength $port_gates] SRAM port gates on the tree, cell $sram_clock_gate, $resized_drivers tree buffers resized"
 
 # Port budgets follow the tree's mean arrival from here on.
 set ::clock_tree_built 1

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 6_route
+load_stage 6_3_vt_swap
 set start [clock seconds]
 set reports $build/reports
 

@@ -42,6 +42,15 @@ set sync_patterns {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
+# clk_score's leaves hold 25 sinks each, as release 1.0's tree gave them
+# unasked (44 leaves, three levels, 126 to 131 ps at the tree). With the
+# FIFO's read side placed some 45 um further west, the builder made leaves of
+# 12 or 13 sinks, four levels and 153 to 158 ps, and the top's clk_score
+# insertion and feature arcs moved past the drop-in tolerance (run 026).
+# Rebuilt at 25 sinks a leaf, the tree has three levels and 126 to 133 ps
+# again; clk_core's tree is left as built, since a leaf limit of 25 made it
+# 29 ps later (run 028).
+set clock_cluster_sizes {clk_score 25}
 # tree levels above a register leaf that drive an SRAM port gate
 set sram_clock_lead 2
 set sram_clock_reach 30.0
@@ -49,6 +58,12 @@ set sram_clock_reach 30.0
 # and 184 ps at the typical one, where sign-off allows 60 ps. ICGx8DC gives
 # 36 and 25 ps.
 set sram_clock_gate ICGx8DC_ASAP7_75t_L
+# clk_score's tree buffers that drive the FIFO read gates were a BUFx8 and
+# a BUFx4 sized for registers alone, and with two gates' clock pins on each
+# they took 57 and 64 ps at SS against 37 and 38 for their siblings: the
+# registers on them came 25 ps late, past the drop-in tolerance (run 028).
+# Each such buffer takes the largest cell of its siblings (cts.tcl).
+set sram_gate_driver_like_siblings 1
 # The top's leaves are balanced to the partitions' insertion delays and
 # get no extra buffers.
 set clock_leaf_early {}
@@ -84,3 +99,10 @@ set partition_strap_halo 1.0
 # about seven in ten M7 tracks over slice 1 stay free for the feature wires
 # that a later revision takes north.
 set m7_pitch 5.4
+
+# Threshold swaps on the routed database (vt_swap.tcl): paths under this
+# setup slack at the slow corner, in ps, and the hold slack at the fast
+# corner that no swap may take the worst end under. Flat timing read hold
+# inside a block 4 to 6 ps worse than the block alone.
+set vt_swap_setup_margin 5.0
+set vt_swap_hold_floor 6.0
