@@ -177,7 +177,7 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
      - Register gates move the mean clock arrival and the top's tree is rebalanced, while the SDC, written against the layout's own mean arrival, stays byte for byte the same, so an SDC comparison cannot see moved port timing.
      - medium
      - The drop-in comparison (``make dropin``) also reads the Liberty views at the specification's port conditions and holds the top's clock tree paths, and the common shift of its functional ports' arcs for each clock, to 20 ps of release 1.0's.
-     - runs 026 and 027 (both revisions against release 1.0 built from its commit in run 025); the comparison shows the top's clk_score still 20 to 24 ps late, listed in signoff/pending
+     - runs 026 to 028 (both revisions against release 1.0 built from its commit in run 025); run 028 leaves the top's ``clk_score`` max tree path 21.6 to 26.2 ps earlier than release 1.0's, listed in signoff/pending
    * - P6
      - The release 1.0 notes said that the release is tagged ``release-1.0``, but the landed repository holds no tag.
      - low
@@ -193,3 +193,18 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
      - low
      - Every new gate has the synchronous reset in its enable, the expander's table-to-record path is printed by the stage logs, and the bank faults were applied to the new RTL and caught.
      - ``make xcheck``; run 026; the faults check of run 027
+   * - P9
+     - Setup repair pads hold with buffers of any threshold voltage before the flow's LVT-only hold repair runs, and an RVT buffer costs about 2.2 times its fast-corner delay at SS. On the expander's registered reset, whose leaf clock is 25 ps before the mean arrival, the padding left sign-off setup at -1.3 ps, and a setup margin in the flow could not remove it (-1.6 ps).
+     - medium
+     - A stage on the routed database (flow/scripts/vt_swap.tcl) swaps RVT buffers on paths under 5 ps of setup slack at SS for their LVT twins, with the same outline and pins, and takes back a swap that would take the worst hold under 6 ps at FF. Its list is reports/vt_swap.txt in each level's layout folder.
+     - run 028 (one swap, expander setup +5.9 ps and hold +10.0 ps in sign-off's timing group)
+   * - P10
+     - The top's ``clk_score`` registers spread wider after the FIFO read side moved west, the tree builder made leaves of half release 1.0's size and a fourth level, and the port gates' clock pins slowed the two tree buffers they hang on by 20 and 26 ps. The drop-in comparison showed insertion and feature arcs 20 to 25 ps later than release 1.0's.
+     - medium
+     - ``clk_score`` is built again with 25 sinks a leaf, and a tree buffer that drives a port gate takes the largest cell of its siblings (flow/top/settings.tcl, cts.tcl).
+     - run 028 (min tree path -1.9 to -3.1 ps, ports' common shift +0.1 and +1.8 ps); the max tree path, set by the FIFO SRAM read clocks, is 21.6 to 26.2 ps earlier and listed in signoff/pending
+   * - P11
+     - The top's gate-level simulation reads the partitions' RTL, whose ``hit_ready`` register clears on the falling edge of its asynchronous reset. From the random start seed3 the top's reset synchronizer powered up asserting that reset while the register held 1, so no edge came, and the bench's first reset found ``hit_ready`` still high (``hit_ready did not fall with rst_core_n``) in all 12 runs. A chip-level RTL simulation from a random start can meet the same state.
+     - medium
+     - The expander holds ``hit_ready`` low by the reset's level as well, beside its register (``hit_ready = ready_q & (reset_async_n | test_mode)`` in rtl/expander/rfe_expander_input.sv; the test mode term keeps scan shift free of a path from the reset pin). The expander's functional constraints bound the new path from ``rst_core_async_n`` to ``hit_ready`` by one period, as the top bounds every path from ``rst_core_n``, and the top's timing views gain a combinational arc from ``rst_core_n`` to ``hit_ready``. The drop-in comparison lists both. A first version at the top put the gate 8 inverters away from the port and missed the ECO revision's ``hit_ready`` budget by 3.7 ps.
+     - run 028 (gate-level simulation of the top from seed3 before and after the change)

@@ -108,7 +108,7 @@ LEVEL is ``rfe_slice``, ``rfe_expander`` or ``rfe_top``, and the make targets ta
 
 The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of the release commit, the release run's and a CI run's, gave byte-identical checksum lists for both revisions, 31 files each (run 024). Release 1.0's two lists are kept in doc/checksums/, so that a rebuild of commit 1cae452 can be checked with ``sha256sum -c``.
 
-Release 1.1 is meant to drop in for release 1.0 with the same outline, pins and port timing. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone. On the release 1.1 candidate (commit d5f2c36, run 027) every abstract and constraint file is equal to release 1.0's, and the top's ``clk_core`` timing holds, but its ``clk_score`` insertion and the feature stream's arcs are 20 to 24 ps later at SS than release 1.0's, beyond the comparison's 20 ps. Until that holds, release 1.0's files are the ones to place.
+Release 1.1 is meant to drop in for release 1.0 with the same outline, pins and port timing. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone. On commit 068318f (run 028) every abstract is equal to release 1.0's and the top's clock tree paths and ports' timing hold within 20 ps. The top's timing views add a combinational arc from ``rst_core_n`` to ``hit_ready`` (about 150 to 170 ps at SS), and the top's shift and crossing constraints each add one false path for it, from the expander's gate that holds ``hit_ready`` low by the reset's level; the release notes give the reasons. Until release 1.1 is released, release 1.0's files are the ones to place.
 
 Sign-off
 --------

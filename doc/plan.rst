@@ -156,12 +156,16 @@ Setup uncertainty is 3% of the period (22.2 ps and 27.3 ps) and hold uncertainty
 
 Each partition builds its own tree from its ``clk_core`` pin. The top's tree drives the partitions' clock pins, balanced to the insertion delays in their timing views, so that skew stays within 120 ps per clock across the hierarchy. We give each partition's own tree 40 ps of skew, the balance between the top's sinks and the partitions' pins 40 ps, and leave 40 ps for the spread of the wire-dominated top branches across corners. The project's flat timing script measures the whole.
 
+The top's ``clk_score`` tree is built a second time on its own with 25 sinks a leaf cluster, the size that release 1.0's tree had unasked (44 leaves, three levels). With release 1.1's FIFO read side placed about 45 um further west, the tree builder made leaves of 12 or 13 sinks and a fourth level, and ``clk_score`` came 20 to 24 ps later than release 1.0's at the top's clock pin (run 026). The tree buffers that drive the top's SRAM port gates take the largest cell among their siblings, since each gate's clock pin loads about as much as seven register clock pins and the builder sized those buffers without them (run 028). ``clk_core``'s tree is left as the builder makes it, because a leaf limit of 25 made it 29 ps later.
+
+After detailed routing, a stage of its own (flow/scripts/vt_swap.tcl) swaps each RVT buffer on a path under 5 ps of setup slack at SS for its LVT twin, which has the same outline and pins, and takes a swap back if the worst hold slack at FF would fall under 6 ps. Setup repair pads hold with RVT buffers before the flow's own hold repair, which uses LVT buffers, and an RVT buffer's delay grows about 2.2 times from FF to SS against about 1.9 for LVT. On the expander's ``rst_core_n`` to ``reset_n`` path, whose register's leaf arrives 25 ps before the mean arrival that the port budget counts from, one swap took sign-off setup from -1.3 to +5.9 ps (run 028).
+
 ``clk_core`` and ``rst_core_n`` enter on the south edge at the mouth of the channel between the expander and slice 2, about 95 um from the spine. The expander covers the west edge, and the top may route only on M7 over partitions, so a west pin would need a 260 um detour through the edge channels.
 
 Resets and test
 ---------------
 
-Each reset has one synchronizer at the top. It gives an output that is asserted asynchronously and released after two clock edges, used only for the asynchronous clear of the ``hit_ready`` and ``feat_valid`` pin flops, and a fully synchronous reset whose assertion and release are both clocked, which drives every other reset. A reset asserted just before a clock edge can therefore never reach some registers of a commit and miss others. The partitions register the synchronous reset at their pins, so every unit leaves reset in a known cycle. Each reset also crosses into the other domain through a synchronizer of the same kind.
+Each reset has one synchronizer at the top. It gives an output that is asserted asynchronously and released after two clock edges, used only for the asynchronous clear of the ``hit_ready`` and ``feat_valid`` pin flops (the expander also holds ``hit_ready`` low by its level, since a register model that clears on a falling edge sees none when the synchronizer powers up asserting it), and a fully synchronous reset whose assertion and release are both clocked, which drives every other reset. A reset asserted just before a clock edge can therefore never reach some registers of a commit and miss others. The partitions register the synchronous reset at their pins, so every unit leaves reset in a known cycle. Each reset also crosses into the other domain through a synchronizer of the same kind.
 
 The minimum reset length is 14.8 ns, 16 ``clk_score`` and 20 ``clk_core`` cycles. It covers the two-flop synchronizer in each domain, the crossing into the other domain (three cycles of the other clock), the registered reset at the partition pins, and the emptying of the descriptor FIFO's eight entries on a score reset, with margin.
 
@@ -505,14 +509,14 @@ The sign-off command judges each level on its own. Our own scripts measure the r
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen at commit 5d00ec6. Release 1.1 reopened it for power, with the reasons given in the Power section and in each commit message: the SRAM port gates and the top's register gates (commit acd395e), and the removal of the expander's and the output stage's register gates, which moved port timing (commit 57e7ce9). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message, and the bench's coverage (90% of lines and branches) is checked in CI together with the mutants.
+Release 1.0's RTL was frozen at commit 5d00ec6. Release 1.1 reopened it for power, with the reasons given in the Power section and in each commit message: the SRAM port gates and the top's register gates (commit acd395e), the removal of the expander's and the output stage's register gates, which moved port timing (commit 57e7ce9), and the expander's hold of ``hit_ready`` low by the core reset's level, after the top's gate-level simulation failed from one random start (run 028). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message, and the bench's coverage (90% of lines and branches) is checked in CI together with the mutants.
 
 Sign-off's bench may not reach inside the design, and its mutants check flattens each level, so the testbench's bank checks (``make bank-checks``) run outside it. They test the drain rule, the bank clock gates and the SRAM reads inside every bank (tests/cases/README.rst, Bank checks). Of the mutants that survived run 020, slice mutants 0, 5, 8, 96 and 97 and top mutants 24 and 111 each fail a bank check when applied by hand to a copy of the RTL. The other survivors (expander 25, slice 22 and 105, top 10 and 93) need states that the design never reaches, or a start state other than all ones, as tests/cases/README.rst, Mutants, explains.
 
 Late change
 -----------
 
-The ECO revision moves the feature stream to the east half of the north edge in the same pin order, with a 50% output delay, and tightens the hit stream to 52% in and 50% for ``hit_ready``, with no new flops and at most 3% of the cells of a level added or moved. The base design is built for it. The hit registers sit beside their pins with no logic, so the base meets the ECO's hit budgets. The feature output registers sit at the north side of the spine's east end. The top's M7 power straps over slice 1 leave tracks for the moved feature wires.
+The ECO revision moves the feature stream to the east half of the north edge in the same pin order, with a 50% output delay, and tightens the hit stream to 52% in and 50% for ``hit_ready``, with no new flops and at most 3% of the cells of a level added or moved. The base design is built for it. The hit registers sit beside their pins with no logic but the reset's gate on ``hit_ready``, so the base meets the ECO's hit budgets. The feature output registers sit at the north side of the spine's east end. The top's M7 power straps over slice 1 leave tracks for the moved feature wires.
 
 The ECO is a script on the routed top (eco/top.tcl), which make runs on the base's final database into build/rfe_top_eco/. Its constraints are the base's with one patch (eco/rfe_top.func.sdc.patch) that sets the three new budgets: 385.2 ps at the hit inputs, 370.4 ps at ``hit_ready`` and 454.5 ps at the feature outputs. ``feat_ready`` keeps its 45%.
 

@@ -4,7 +4,7 @@ Hopkinsia-RFE release notes
 Release 1.1, in preparation
 ---------------------------
 
-Release 1.1 is meant as a drop-in replacement for release 1.0 that draws less power: the same die, pins, pin order, port timing, clocks, power grid and partition outlines, with every level of both revisions signed off again. It is not released yet. The drop-in comparison does not hold at the top's ``clk_score``, the expander misses setup by 1.3 ps on its reset path, and no whole sign-off of the candidate (commit d5f2c36, run 027) has passed. Both misses stand in signoff/pending.
+Release 1.1 is meant as a drop-in replacement for release 1.0 that draws less power: the same die, pins, pin order, port timing, clocks, power grid and partition outlines, with every level of both revisions signed off again. It is not released yet. Record run 028 (commit 068318f) gave SIGNOFF PASS at every level of both revisions; the release run is still to be made. The drop-in comparison's remaining differences stand in signoff/pending (below).
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -21,7 +21,7 @@ Power
 
    * - Level
      - Release 1.0 (run 025)
-     - Release 1.1 candidate (run 027)
+     - Release 1.1 (record run 028)
    * - ``rfe_slice`` (``u_slice0``'s run)
      - 56.42 mW
      - 36.79 mW
@@ -30,19 +30,21 @@ Power
      - 18.72 mW
    * - ``rfe_top``'s own cells
      - 51.44 mW
-     - 30.34 mW
+     - 30.68 mW
    * - block (goal at most 230 mW)
      - 297.9 mW
-     - 196.2 mW
+     - 196.5 mW
 
-By group, the SRAM clock pins fell from 176.1 to 84.0 mW, the flops from 51.4 to 43.5 mW and the clock tree buffers from 22.0 to 19.9 mW. The SRAM power that the specification states (38.0 mW) and the SRAM leakage (4.9 mW) are unchanged.
+By group, the SRAM clock pins fell from 176.1 to 84.0 mW, the flops from 51.4 to 43.4 mW and the clock tree buffers from 22.0 to 20.4 mW (run 028 gives every group by level). The SRAM power that the specification states (38.0 mW) and the SRAM leakage (4.9 mW) are unchanged.
 
 The block figure is the top's own cells, the expander's run and four times the slice's run. The slice's run measures ``u_slice0``, the busiest slice on the workload (lanes 2 and 5 always land in it), so the figure counts the busiest slice four times and is above what the block draws. The SRAM views charge their clock pins at every edge, so the SRAM share of the saving is what this model gives. On silicon the saving depends on the real macros' power when deselected.
 
 Drop-in comparison
 ~~~~~~~~~~~~~~~~~~
 
-``make dropin`` compares both revisions' hand-off with release 1.0 built from commit 1cae452 (run 025). Every level's abstract (size, pin names, directions, layers and shapes) and every constraint file are equal. For the top, which the chip places, the comparison holds each clock's insertion delay and the common shift of its functional ports' timing arcs to 20 ps, read at the specification's port conditions. ``clk_core`` holds (insertion 8 to 13 ps earlier, ports' common shift -7.9 ps at SS). ``clk_score`` does not: its earliest insertion is 20.5 to 23.5 ps later at SS and the feature stream's arcs show a common shift of +20.3 ps (base) and +24.7 ps (ECO). The tree builder gave ``clk_score`` a fourth level over the same 1,090 registers. Both misses stand in signoff/pending.
+``make dropin`` compares both revisions' hand-off with release 1.0 built from commit 1cae452 (run 025). For the top, which the chip places, the comparison holds each clock's insertion delay and the common shift of its functional ports' timing arcs to 20 ps, read at the specification's port conditions. On the layouts of commit 068318f (run 028) every level's abstract (size, pin names, directions, layers and shapes) is equal, and at the top at SS ``clk_core``'s tree paths move by -4.8 to +14.2 ps and ``clk_score``'s by -13.8 to -1.8 ps, and the functional ports' common shift is -2.9 ps for ``clk_core`` and -4.2 ps (ECO revision -0.2 ps) for ``clk_score``. ``clk_score`` is built with 25 sinks a leaf, as release 1.0's tree had unasked, since the builder otherwise gave it a fourth level (run 028).
+
+The comparison lists these differences, which stand in signoff/pending. The expander holds ``hit_ready`` low by the core reset's level beside its register, because the top's gate-level simulation found ``hit_ready`` high at the first reset from one random start (run 028). So the expander's and the top's timing views have a combinational arc from the asynchronous reset to ``hit_ready`` (at the top from ``rst_core_n``, about 150 to 170 ps at SS). Release 1.0's silicon had that path through the register's clear, which its views did not model. The constraints gain three lines: the expander's functional constraints bound the new path by one period, the top's shift constraints take ``rst_core_n`` to ``hit_ready`` out of scan shift, and the top's crossing constraints take the reset synchronizer's release to ``hit_ready`` as a false path, which the four-state reset bench checks at every release. Every budget and clock is release 1.0's.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -55,7 +57,7 @@ Known weaknesses
 Not checked, or estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The items of release 1.0 below stand. In addition, the SRAM power saving rests on the views' clock pin power, the power figures on the workload's activity, and the block figure on four copies of ``u_slice0``. The release 1.1 candidate has not had a whole sign-off of the expander, the top or the ECO revision.
+The items of release 1.0 below stand. In addition, the SRAM power saving rests on the views' clock pin power, the power figures on the workload's activity, and the block figure on four copies of ``u_slice0``.
 
 Release 1.0
 -----------

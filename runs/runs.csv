@@ -66,3 +66,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,2026-12-24,d5f2c36,rfe_top,timing,84.9,0,12.2,0,0,71762,CI timing group; own cells 30.34 mW; block 196.2 mW against 230; drop-in clk_score +20.3 to +24.7 ps (listed)
 027,2026-12-24,d5f2c36,rfe_top_eco,timing,39.8,0,12.2,0,0,71762,CI timing group; ECO budgets +44.1/+80.1/+94.3 ps flat
 027,2026-12-24,1ff90b1,all levels,ci,,,,,,,CI with the expander's miss listed: 32 of 32 passed in 1149 s
+028,2026-12-24,dfcfe05,rfe_expander,timing,5.9,0,10.0,0,0,8212,threshold swap of one RVT hold buffer on rst_core_n to reset_n; timing group
+028,2026-12-24,dfcfe05,rfe_top,signoff,83.8,0,12.7,0,0,71762,record run of dfcfe05: 29 passed, gatesim failed from seed3 (hit_ready did not fall with rst_core_n); clk_score rebuilt at 25 sinks a leaf
+028,2026-12-24,dfcfe05,all levels,ci,,,,,,,CI beside the record run (TEST_JOBS=3): 32 of 32 passed in 1742 s
+028,2026-12-24,068318f,rfe_slice,signoff,9.2,0,11.8,0,0,10646,record run: SIGNOFF PASS; 36.79 mW
+028,2026-12-24,068318f,rfe_expander,signoff,4.2,0,10.7,0,0,8212,record run: SIGNOFF PASS; 18.72 mW; hit_ready held low by the reset's level
+028,2026-12-24,068318f,rfe_top,signoff,72.2,0,13.2,0,0,71762,record run: SIGNOFF PASS; block 196.54 mW against 230; flat setup +5.1 hold +11.2
+028,2026-12-24,068318f,rfe_top_eco,signoff,45.8,0,13.2,0,0,71762,record run: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; ECO budgets +64.2/+79.8/+202.1 ps flat
+028,2026-12-24,068318f,all levels,ci,,,,,,,CI beside the record run (TEST_JOBS=3): 32 of 32 passed in 1748 s

@@ -102,7 +102,7 @@ set m7_pitch 5.4
 
 # Threshold swaps on the routed database (vt_swap.tcl): paths under this
 # setup slack at the slow corner, in ps, and the hold slack at the fast
-# corner that no swap may take the worst end under. Flat timing read hold
-# inside a block 4 to 6 ps worse than the block alone.
+# corner that no swap may take the worst end under. The flow reads hold
+# up to 6 ps better than sign-off does (run 021).
 set vt_swap_setup_margin 5.0
 set vt_swap_hold_floor 6.0
