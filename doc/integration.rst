@@ -108,12 +108,12 @@ LEVEL is ``rfe_slice``, ``rfe_expander`` or ``rfe_top``, and the make targets ta
 
 The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of the release commit, the release run's and a CI run's, gave byte-identical checksum lists for both revisions, 31 files each (run 024). Release 1.0's two lists are kept in doc/checksums/, so that a rebuild of commit 1cae452 can be checked with ``sha256sum -c``.
 
-Release 1.1 is meant to drop in for release 1.0 with the same outline, pins and port timing. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone. On commit 068318f (run 028) every abstract is equal to release 1.0's and the top's clock tree paths and ports' timing hold within 20 ps. The top's timing views add a combinational arc from ``rst_core_n`` to ``hit_ready`` (about 150 to 170 ps at SS), and the top's shift and crossing constraints each add one false path for it, from the expander's gate that holds ``hit_ready`` low by the reset's level; the release notes give the reasons. Until release 1.1 is released, release 1.0's files are the ones to place.
+Release 1.1 (commit 4045221) drops in for release 1.0 with the same outline and pins. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone: every abstract is equal to release 1.0's and the top's clock tree paths and ports' timing hold within 20 ps (run 028). The top's timing views add a combinational arc from ``rst_core_n`` to ``hit_ready`` (about 150 to 170 ps at SS), and the top's shift and crossing constraints each add one false path for it, from the expander's gate that holds ``hit_ready`` low by the reset's level; the release notes give the reasons. Release 1.1's two checksum lists are in doc/checksums/.
 
 Sign-off
 --------
 
-Release 1.0 is commit 1cae452. Every level of both revisions passed the whole sign-off command with its release bars (SIGNOFF PASS) in release run 024, from a fresh clone of that commit, with the outline goals in force, together with the project's own checks: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan and SLVT checks and the IR drop added across levels. The README has the figures.
+Release 1.1 is commit 4045221, and release 1.0 commit 1cae452. Every level of both revisions of each release passed the whole sign-off command with its release bars (SIGNOFF PASS), release 1.1 in release run 029 and release 1.0 in run 024, each from a fresh clone of its commit, with the outline goals in force, together with the project's own checks: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan and SLVT checks and the IR drop added across levels. The README has release 1.1's figures.
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +122,14 @@ Release 1.0 is commit 1cae452. Every level of both revisions passed the whole si
      - Base revision
      - ECO revision
    * - ``rfe_slice``
-     - SIGNOFF PASS, run 024
+     - SIGNOFF PASS, run 029 (release 1.0: run 024)
      - the base's
    * - ``rfe_expander``
-     - SIGNOFF PASS, run 024
+     - SIGNOFF PASS, run 029 (release 1.0: run 024)
      - the base's
    * - ``rfe_top``
-     - SIGNOFF PASS, run 024
-     - SIGNOFF PASS as ``rfe_top_eco``, run 024
+     - SIGNOFF PASS, run 029 (release 1.0: run 024)
+     - SIGNOFF PASS as ``rfe_top_eco``, run 029 (release 1.0: run 024)
 
 The ECO is a script on the routed base top (eco/top.tcl). It changes only the following, and its sign-off's [frozen] table found no other change against the base's routed layout: ports, clock tree, logic, placement, outline, pins and pin order are unchanged except for the moved pins.
 
@@ -141,9 +141,9 @@ The ECO is a script on the routed base top (eco/top.tcl). It changes only the fo
    * - feature pins moved to the north edge
      - 260
    * - nets whose wiring changed, as the [frozen] check counts them (the 260 feature nets among them)
-     - 283
+     - 289 in release 1.1 (283 in release 1.0)
    * - port buffers swapped to their SLVT twins, same footprint
-     - 61
+     - 70 in release 1.1 (61 in release 1.0)
    * - cells added or moved
      - 0
 

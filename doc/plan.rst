@@ -487,8 +487,8 @@ The sign-off command judges each level on its own. Our own scripts measure the r
      - ``scan_input_tied`` (slice)
    * - four-state reset simulation of the RTL
      - ``xcheck``
-     - no control output unknown after reset
-     - ``feat_valid_without_reset`` (top)
+     - no control output unknown after reset; at every release of the core reset, the expander's ``hit_ready`` register and synchronous reset are 0 (the reason for the false path in rfe_top_crossings.sdc)
+     - ``feat_valid_without_reset`` (top); the release check failed once with the expander's reset register tied high (run 028)
    * - drain rule, bank clock gate stop, SRAM reads and SRAM port clocks inside every bank, in every testbench run (tb/rfe_bank_checks.sv)
      - ``bank-checks``
      - no increment of a drained slot left in a bank, no gated clock edge after an idle cycle, no SRAM read without an operation at R, no SRAM clock edge on a port that is not enabled

@@ -1,15 +1,17 @@
 Hopkinsia-RFE release notes
 ===========================
 
-Release 1.1, in preparation
----------------------------
+Release 1.1
+-----------
 
-Release 1.1 is meant as a drop-in replacement for release 1.0 that draws less power: the same die, pins, pin order, port timing, clocks, power grid and partition outlines, with every level of both revisions signed off again. It is not released yet. Record run 028 (commit 068318f) gave SIGNOFF PASS at every level of both revisions; the release run is still to be made. The drop-in comparison's remaining differences stand in signoff/pending (below).
+Release 1.1 is a drop-in replacement for release 1.0 that draws less power: the same die, pins, pin order, clocks, power grid and partition outlines, and port timing within the drop-in comparison's tolerance, with every level of both revisions signed off again. It is commit 4045221, signed off by release run 029 (runs/029-release-1.1.rst): one ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of that commit with an empty build folder, which gave SIGNOFF PASS at every level of both revisions, with every recorded figure equal to record run 028's, and every check of the project's own passing. The drop-in comparison's differences, new timing arcs from the core reset to ``hit_ready`` and three constraint lines, stand in signoff/pending and are described below.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 drew 297.9 mW on the workload at the typical corner, and 176 mW of it went into SRAM clock pins, which the SRAM views charge at every edge whether or not the port is enabled (run 025). Release 1.1 gives every SRAM port a clock gate of its own, opened only in a cycle that accesses that port: the bank SRAMs' read and write ports, the FIFO SRAMs' write and read ports, and the table SRAMs. The gates take the place of the clock buffers that release 1.0 hung two levels above the register leaves, so the SRAMs keep their early edge. The top also gates its lane queues' storage (on the workload every increment flows through an empty queue, so the storage never loads), its status buffer entries and the FIFO's write data. The proximity tracker's redundant ``last_valid`` and the slice lane queues' unreachable fifth-entry logic are gone. Gates on the expander's registers and on the output stage's prefetch entries were built and taken out again, because they moved the expander's and ``clk_score``'s trees and with them the port timing (run 026).
+
+The layout flow gained three changes in run 028. The top's ``clk_score`` tree is built with 25 sinks a leaf, as release 1.0's tree had unasked, and the tree buffers that drive the top's SRAM port gates take the largest cell among their siblings, so that ``clk_score``'s insertion and the feature arcs stay where release 1.0 had them. A stage on the routed database swaps RVT buffers on paths short of setup at SS for their LVT twins, which closed the expander's reset path. The expander holds ``hit_ready`` low by the core reset's level beside its register, because the top's gate-level simulation found ``hit_ready`` high at the first reset from one random start.
 
 The outline and every pin are now fixed settings of the flow, equal to release 1.0's, so that an RTL change cannot move them.
 
@@ -53,6 +55,8 @@ Known weaknesses
 - The guard that keeps a slice lane queue's last entry from taking a fifth makes an equivalent mutant (top 6), which no test can catch.
 - The spine's lane queues never store an entry on the workload, so their storage gate saves power only because every increment flows through. A workload with bank conflicts stores entries and draws more.
 - flow/checks/power_groups.py counts a partition at the figure of the report it finds in the folder beside the top's, whatever run left it there.
+- The top's ``clk_score`` max tree path is set by the FIFO SRAMs' read clocks and follows the placement of their port gates' leaves. It was 21.6 to 26.2 ps earlier than release 1.0's on one layout of run 028 and is 9.1 to 13.8 ps earlier in the release, against the 20 ps tolerance.
+- The expander's setup at SS has 4.2 ps, its smallest margin of both releases' levels, on a path inside the expander.
 
 Not checked, or estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -74,3 +74,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 028,2026-12-24,068318f,rfe_top,signoff,72.2,0,13.2,0,0,71762,record run: SIGNOFF PASS; block 196.54 mW against 230; flat setup +5.1 hold +11.2
 028,2026-12-24,068318f,rfe_top_eco,signoff,45.8,0,13.2,0,0,71762,record run: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; ECO budgets +64.2/+79.8/+202.1 ps flat
 028,2026-12-24,068318f,all levels,ci,,,,,,,CI beside the record run (TEST_JOBS=3): 32 of 32 passed in 1748 s
+029,2026-12-24,4045221,all levels,release,,,,,,,release 1.1: SIGNOFF PASS at all four with release bars; record equal to run 028; 4961 s; hand-off checksums equal to run 028

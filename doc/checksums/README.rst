@@ -20,3 +20,11 @@ Each release keeps the checksum lists of its two hand-off packages here. They ar
      - the same run; the list's own SHA-256 begins 1912adf59b73366f
 
 To compare a rebuild, run ``sha256sum -c`` on the list in the revision's folder under build/handoff/. Every line must say OK.
+   * - ``release-1.1-base.SHA256SUMS``
+     - 1.1, base revision
+     - 4045221
+     - release run 029, a clean ``make signoff`` with the release bars of that commit; equal to record run 028's list of commit 068318f; the list's own SHA-256 begins c02a9561e0e8ecca
+   * - ``release-1.1-eco.SHA256SUMS``
+     - 1.1, ECO revision
+     - 4045221
+     - the same runs; the list's own SHA-256 begins 3f44488dc4400295
