@@ -45,10 +45,6 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 # from the pin in place of a clocked budget, and no hold check.
 set_max_delay 185.2 -ignore_clock_latency -from [get_ports rst_core_async_n]
 set_false_path -hold -from [get_ports rst_core_async_n]
-# Its level also holds hit_ready low (rfe_expander_input). That path ends at
-# the chip's hit_ready receiver, so it gets one clk_core period from the pin,
-# less the port's output delay, as the top gives every path from rst_core_n.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_core_async_n] -to [get_ports hit_ready]
 
 # Test
 set_input_delay {*}$core -max 296.3 [get_ports {scan_en test_mode}]

@@ -58,9 +58,3 @@ set_output_delay {*}$score -max 2000 $score_outputs
 set_output_delay {*}$score -min 0 $score_outputs
 
 source constraints/rfe_top_crossings.sdc
-
-# In scan shift test_mode holds open the expander's reset term on hit_ready
-# (rfe_expander_input: hit_ready = ready_q & (reset_async_n | test_mode)), so
-# no path runs from rst_core_n to hit_ready. The expander's timing view gives
-# the arc without that condition, so the path is taken out of shift here.
-set_false_path -from [get_ports rst_core_n] -to [get_ports hit_ready]

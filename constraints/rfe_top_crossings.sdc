@@ -42,13 +42,3 @@ set_false_path -hold -from $read_gray -to $read_first_stages
 set descriptors [get_cells {u_spine.u_fifo.u_write.descriptor_end[*]* u_spine.u_fifo.u_write.descriptor_status[*]*}]
 set_max_delay 740.7 -ignore_clock_latency -from $descriptors -to [get_clocks clk_score]
 set_false_path -hold -from $descriptors -to [get_clocks clk_score]
-
-# The core reset synchronizer's asynchronous output also holds hit_ready low
-# (rfe_expander_input). When it is released, the hit_ready register beside
-# that gate is 0 and stays 0 for the next edge at least, because its next
-# value needs the expander's synchronous reset, which is still asserted; the
-# four-state reset bench (tb/rfe_xcheck_tb.sv) checks both at every release.
-# The release reaches the port only through the AND with that 0, so the path
-# from the synchronizer's register to hit_ready is false.
-set_false_path -from [get_pins {u_spine.u_reset.u_core_reset.stage2_async*/CLK}] -to [get_ports hit_ready]
-

@@ -4,6 +4,7 @@
     "rtl/common/rfe_pkg.sv",
     "rtl/common/rfe_table_ram.sv",
     "rtl/common/rfe_clock_gate.sv",
+    "rtl/common/rfe_reset_flop.sv",
     "rtl/expander/rfe_expander_address.sv",
     "rtl/expander/rfe_expander_credits.sv",
     "rtl/expander/rfe_expander_decode.sv",

@@ -32,6 +32,7 @@
       "rtl/common/rfe_reset_sync.sv",
       "rtl/common/rfe_fifo_ram.sv",
       "rtl/common/rfe_table_ram.sv",
+      "rtl/common/rfe_reset_flop.sv",
       "rtl/expander/rfe_expander_address.sv",
       "rtl/expander/rfe_expander_credits.sv",
       "rtl/expander/rfe_expander_decode.sv",

@@ -8,6 +8,7 @@
     "rtl/common/rfe_table_ram.sv",
     "rtl/common/rfe_bank_ram.sv",
     "rtl/common/rfe_clock_gate.sv",
+    "rtl/common/rfe_reset_flop.sv",
     "rtl/slice/rfe_bank.sv",
     "rtl/slice/rfe_bank_arbiter.sv",
     "rtl/slice/rfe_bin_map.sv",

@@ -67,6 +67,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is declared at every level so that each partition's ports match the top's; inside the partition no logic reads it (the reset synchronizers that it bypasses are at the top)"
+
 # The floorplan check must fail when the synthesized area no longer fits
 # the expander's utilization.
 [[fault]]

@@ -100,26 +100,6 @@ module rfe_xcheck_tb;
     end
   end
 
-  // The constraints take the path from the core reset synchronizer's
-  // asynchronous output to hit_ready as false when that output is released
-  // (rfe_top_crossings.sdc). That holds if, at the first edge after every
-  // release, the expander's hit_ready register is 0 and so is the expander's
-  // synchronous reset, which the register's next value needs: the release
-  // then reaches the port only through the AND with a 0.
-  logic core_async_seen = 1'b0;
-  int core_releases = 0;
-  always @(posedge clk_core) begin
-    if (core_async_seen === 1'b0 && dut.core_reset_async_n === 1'b1) begin
-      core_releases++;
-      if (dut.u_expander.u_input.ready_q !== 1'b0 || dut.u_expander.reset_n !== 1'b0) begin
-        errors++;
-        $error("the core reset's release met hit_ready's register at %b and the expander's reset at %b",
-               dut.u_expander.u_input.ready_q, dut.u_expander.reset_n);
-      end
-    end
-    core_async_seen = dut.core_reset_async_n;
-  end
-
   task automatic send(logic [127:0] word);
     hit_data <= word;
     hit_valid <= 1'b1;
@@ -159,10 +139,6 @@ module rfe_xcheck_tb;
     send({2'd2, 126'd0});
     repeat (CORE_CYCLES) @(posedge clk_core);
 
-    if (core_releases != 1) begin
-      errors++;
-      $error("%0d releases of the core reset were seen, 1 expected", core_releases);
-    end
     if (status_beats != 3 || beats != 67) begin
       errors++;
       $error("%0d beats with %0d status beats arrived, 64 and 3 expected", beats, status_beats);

@@ -168,7 +168,6 @@ module rfe_expander
     .clk           (clk_core),
     .reset_n       (reset_n),
     .reset_async_n (rst_core_async_n),
-    .test_mode     (test_mode),
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
     .hit_ready     (hit_ready),

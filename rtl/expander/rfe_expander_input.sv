@@ -11,7 +11,6 @@ module rfe_expander_input
   input  logic         clk,
   input  logic         reset_n,
   input  logic         reset_async_n,
-  input  logic         test_mode,
 
   input  logic         hit_valid,
   input  logic [127:0] hit_data,
@@ -32,7 +31,6 @@ module rfe_expander_input
   logic [CLEAR_BITS-1:0] clear_count;
   logic                  cleared;
   logic                  ready_next;
-  logic                  ready_q;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -77,20 +75,14 @@ module rfe_expander_input
   // ready
   assign ready_next = reset_n & cleared & ((count_next == 2'd0) | ((count_next == 2'd1) & !hit_ready));
 
-  // hit_ready is cleared asynchronously so that no transfer completes once the core reset is asserted
-  always_ff @(posedge clk or negedge reset_async_n) begin
-    if (!reset_async_n)
-      ready_q <= 1'b0;
-    else
-      ready_q <= ready_next;
-  end
-
-  // The reset's level holds hit_ready low as well. A model of the register
-  // that clears on the falling edge of its reset keeps its power-up value, up
-  // to the next clock edge, when the top's reset synchronizer powers up
-  // already asserting that reset: the top's gate-level simulation, which
-  // reads this RTL, failed so from one random start. In test mode the term is
-  // held open, so that scan shift has no path from the reset pin to hit_ready.
-  assign hit_ready = ready_q & (reset_async_n | test_mode);
+  // hit_ready is cleared asynchronously so that no transfer completes once the
+  // core reset is asserted, and stays low for as long as that reset is
+  // asserted, from any start (rfe_reset_flop)
+  rfe_reset_flop u_hit_ready (
+    .clk     (clk),
+    .reset_n (reset_async_n),
+    .d       (ready_next),
+    .q       (hit_ready)
+  );
 
 endmodule
