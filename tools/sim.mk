@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 POPPY ?= poppy
 
 XCHECK_BUILD := $(BUILD)/xcheck
-XCHECK_FILES = $(shell awk '!seen[$$0]++' rtl/rfe_expander.f rtl/rfe_slice.f rtl/rfe_top.f) sim/fakeram_256x128.v sim/fakeregfile_128x64.v tb/rfe_xcheck_tb.sv
+XCHECK_FILES = $(shell awk '!seen[$$0]++' rtl/rfe_expander.f rtl/rfe_slice.f rtl/rfe_top.f) sim/fakeram_256x128.v sim/fakeregfile_128x64.v tb/rfe_xcheck_cells.v tb/rfe_xcheck_tb.sv
 
 # the kit's own clock gate and flop models, read in place
 XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
