@@ -75,3 +75,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 028,2026-12-24,068318f,rfe_top_eco,signoff,45.8,0,13.2,0,0,71762,record run: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; ECO budgets +64.2/+79.8/+202.1 ps flat
 028,2026-12-24,068318f,all levels,ci,,,,,,,CI beside the record run (TEST_JOBS=3): 32 of 32 passed in 1748 s
 029,2026-12-24,4045221,all levels,release,,,,,,,release 1.1: SIGNOFF PASS at all four with release bars; record equal to run 028; 4961 s; hand-off checksums equal to run 028
+030,2026-12-24,7905b86,rfe_slice,signoff,9.2,0,11.8,0,0,10646,record run: SIGNOFF PASS; layout unchanged from run 028
+030,2026-12-24,7905b86,rfe_expander,signoff,6.1,0,7.8,0,0,8212.1,record run: SIGNOFF PASS; hit_ready register as the kit's cell
+030,2026-12-24,7905b86,rfe_top,signoff,82.6,0,12.6,0,0,71762,record run: SIGNOFF PASS; block power 196.6 mW; drop-in 0 misses (working tree of the same hand-off)
+030,2026-12-24,7905b86,rfe_top_eco,signoff,42.5,0,12.6,0,0,71762,record run: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; 82 resized; ECO budgets +54.8/+60.9/+191.9 ps flat
+030,2026-12-24,7905b86,all levels,ci,,,,,,,CI beside the record run (TEST_JOBS=3): 32 of 32 passed in 1805 s
