@@ -206,10 +206,10 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
    * - P11
      - The top's gate-level simulation reads the partitions' RTL, whose ``hit_ready`` register clears on the falling edge of its asynchronous reset. From the random start seed3 the top's reset synchronizer powered up asserting that reset while the register held 1, so no edge came, and the bench's first reset found ``hit_ready`` still high (``hit_ready did not fall with rst_core_n``) in all 12 runs. A chip-level RTL simulation from a random start can meet the same state.
      - medium
-     - The expander holds ``hit_ready`` low by the reset's level as well, beside its register (``hit_ready = ready_q & (reset_async_n | test_mode)`` in rtl/expander/rfe_expander_input.sv; the test mode term keeps scan shift free of a path from the reset pin). The expander's functional constraints bound the new path from ``rst_core_async_n`` to ``hit_ready`` by one period, as the top bounds every path from ``rst_core_n``, and the top's timing views gain a combinational arc from ``rst_core_n`` to ``hit_ready``. The drop-in comparison lists both. A first version at the top put the gate 8 inverters away from the port and missed the ECO revision's ``hit_ready`` budget by 3.7 ps.
+     - The expander holds ``hit_ready`` low by the reset's level as well, beside its register (``hit_ready = ready_q & (reset_async_n | test_mode)`` in rtl/expander/rfe_expander_input.sv; the test mode term keeps scan shift free of a path from the reset pin). The expander's functional constraints bound the new path from ``rst_core_async_n`` to ``hit_ready`` by one period, as the top bounds every path from ``rst_core_n``, and the top's timing views gain a combinational arc from ``rst_core_n`` to ``hit_ready``. The drop-in comparison lists both. A first version at the top put the gate 8 inverters away from the port and missed the ECO revision's ``hit_ready`` budget by 3.7 ps. P12 replaces this fix.
      - run 028 (gate-level simulation of the top from seed3 before and after the change)
    * - P12
      - The reset gate of P11 on ``hit_ready`` added a combinational arc from the asynchronous core reset to ``hit_ready`` to the expander's and the top's timing views, and three constraint lines, so the drop-in comparison against release 1.0 found 29 misses in each revision. Release 1.0's register had the same clear, but the views model no path through a register's asynchronous clear.
      - medium
      - The gate is gone and the three constraint lines with it. ``hit_ready`` is again one register with an asynchronous clear, now written as the kit's cell that synthesis chose for it in release 1.0 (``rfe_reset_flop`` in rtl/common, DFFASRHQNx1 in LVT), whose models act at the clear's level, also when the reset is asserted from power-up. The layout and the views keep release 1.0's structure at that port.
-     - runs 030 and 031 (the top's gate-level simulation, every start, and the drop-in comparison with 0 misses in each revision)
+     - run 030 (the top's gate-level simulation 24 of 24 with seed3 on the working tree, the drop-in comparison with 0 misses in each revision, and the record run's SIGNOFF PASS at every level); no release run of this change yet

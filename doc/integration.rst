@@ -108,7 +108,7 @@ LEVEL is ``rfe_slice``, ``rfe_expander`` or ``rfe_top``, and the make targets ta
 
 The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of the release commit, the release run's and a CI run's, gave byte-identical checksum lists for both revisions, 31 files each (run 024). Release 1.0's two lists are kept in doc/checksums/, so that a rebuild of commit 1cae452 can be checked with ``sha256sum -c``.
 
-Release 1.1 (commit 4045221) drops in for release 1.0 with the same outline and pins. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone: every abstract is equal to release 1.0's and the top's clock tree paths and ports' timing hold within 20 ps (run 028). The top's timing views add a combinational arc from ``rst_core_n`` to ``hit_ready`` (about 150 to 170 ps at SS), and the top's shift and crossing constraints each add one false path for it, from the expander's gate that holds ``hit_ready`` low by the reset's level; the release notes give the reasons. Release 1.1's two checksum lists are in doc/checksums/.
+Release 1.1 (commit 4045221) drops in for release 1.0 with the same outline and pins. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone: every abstract is equal to release 1.0's and the top's clock tree paths and ports' timing hold within 20 ps (run 028). The top's timing views add a combinational arc from ``rst_core_n`` to ``hit_ready`` (about 150 to 170 ps at SS), and the top's shift and crossing constraints each add one false path for it, from the expander's gate that holds ``hit_ready`` low by the reset's level; the release notes give the reasons. Release 1.1's two checksum lists are in doc/checksums/. Commit 47d0b35, signed off by record run 030 but not yet by a release run, has none of these differences: its views and constraints drop-in compare with 0 misses in both revisions. Its ``hit_ready`` register is the kit's cell DFFASRHQNx1 in LVT (rtl/common/rfe_reset_flop.sv); a chip-level simulation of the RTL needs a model of that cell whose clear acts at its level, as the kit's model and sign-off's model from the Liberty do, or ``hit_ready`` can keep its power-up value up to the first clock edge when the core reset is asserted from power-up.
 
 Sign-off
 --------

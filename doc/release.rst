@@ -4,7 +4,7 @@ Hopkinsia-RFE release notes
 Release 1.1
 -----------
 
-Release 1.1 is a drop-in replacement for release 1.0 that draws less power: the same die, pins, pin order, clocks, power grid and partition outlines, and port timing within the drop-in comparison's tolerance, with every level of both revisions signed off again. It is commit 4045221, signed off by release run 029 (runs/029-release-1.1.rst): one ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of that commit with an empty build folder, which gave SIGNOFF PASS at every level of both revisions, with every recorded figure equal to record run 028's, and every check of the project's own passing. The drop-in comparison's differences, new timing arcs from the core reset to ``hit_ready`` and three constraint lines, stand in signoff/pending and are described below.
+Release 1.1 is a drop-in replacement for release 1.0 that draws less power: the same die, pins, pin order, clocks, power grid and partition outlines, and port timing within the drop-in comparison's tolerance, with every level of both revisions signed off again. It is commit 4045221, signed off by release run 029 (runs/029-release-1.1.rst): one ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of that commit with an empty build folder, which gave SIGNOFF PASS at every level of both revisions, with every recorded figure equal to record run 028's, and every check of the project's own passing. The drop-in comparison's differences, new timing arcs from the core reset to ``hit_ready`` and three constraint lines, stood in signoff/pending at that commit and are described below. Commit 47d0b35 removes them (run 030, below), and its release run has not been made.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -48,15 +48,19 @@ Drop-in comparison
 
 The comparison lists these differences, which stand in signoff/pending. The expander holds ``hit_ready`` low by the core reset's level beside its register, because the top's gate-level simulation found ``hit_ready`` high at the first reset from one random start (run 028). So the expander's and the top's timing views have a combinational arc from the asynchronous reset to ``hit_ready`` (at the top from ``rst_core_n``, about 150 to 170 ps at SS). Release 1.0's silicon had that path through the register's clear, which its views did not model. The constraints gain three lines: the expander's functional constraints bound the new path by one period, the top's shift constraints take ``rst_core_n`` to ``hit_ready`` out of scan shift, and the top's crossing constraints take the reset synchronizer's release to ``hit_ready`` as a false path, which the four-state reset bench checks at every release. Every budget and clock is release 1.0's.
 
-Known weaknesses
-~~~~~~~~~~~~~~~~
+After release 1.1: commit 47d0b35
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate that holds ``hit_ready`` low by the reset's level is gone, and ``hit_ready`` is again one register with an asynchronous clear, written now as the kit's cell that synthesis chose for it in release 1.0 (DFFASRHQNx1 in LVT, rtl/common/rfe_reset_flop.sv). The cell's models act at the clear's level, so the top's gate-level simulation passes from every start (24 of 24, seed3 included), and the three constraint lines are gone. The drop-in comparison against release 1.0 then finds 0 misses in both revisions: every abstract and constraint file is equal, and at the top at SS ``clk_core``'s tree paths move by -1.0 to +9.8 ps and ``clk_score``'s by -18.3 to -8.8 ps, with the functional ports' common shift +10.4 ps for ``clk_core`` and -10.7 ps for ``clk_score`` (ECO revision -7.2 ps). Record run 030 (commit 7905b86, the same design as 47d0b35) gave SIGNOFF PASS at every level of both revisions: setup and hold slice +9.2 / +11.8 ps, expander +6.1 / +7.8 ps, top +82.6 / +12.6 ps, ECO top +42.5 / +12.6 ps, block power 196.6 mW. Its release run has not been made.
+
 
 - Nothing checks that the top's register gates and the table and FIFO port gates stop. Mutants that hold the FIFO write data gate or table 0's port gate open survive (top 94, expander 4), and they cost only power. The bank checks cover the bank gates and the bank SRAM port clocks.
 - The guard that keeps a slice lane queue's last entry from taking a fifth makes an equivalent mutant (top 6), which no test can catch.
 - The spine's lane queues never store an entry on the workload, so their storage gate saves power only because every increment flows through. A workload with bank conflicts stores entries and draws more.
 - flow/checks/power_groups.py counts a partition at the figure of the report it finds in the folder beside the top's, whatever run left it there.
-- The top's ``clk_score`` max tree path is set by the FIFO SRAMs' read clocks and follows the placement of their port gates' leaves. It was 21.6 to 26.2 ps earlier than release 1.0's on one layout of run 028 and is 9.1 to 13.8 ps earlier in the release, against the 20 ps tolerance.
-- The expander's setup at SS has 4.2 ps, its smallest margin of both releases' levels, on a path inside the expander.
+- The top's ``clk_score`` max tree path is set by the FIFO SRAMs' read clocks and follows the placement of their port gates' leaves. It was 21.6 to 26.2 ps earlier than release 1.0's on one layout of run 028, is 9.1 to 13.8 ps earlier in the release and 14.2 to 18.3 ps earlier at commit 47d0b35 (run 030), against the 20 ps tolerance.
+- The expander's setup at SS has 4.2 ps, its smallest margin of both releases' levels, on a path inside the expander (+6.1 ps at commit 47d0b35, whose hold at FF is +7.8 ps, run 030).
+- At commit 47d0b35 a chip-level simulation of the RTL needs a model of the ``hit_ready`` register's cell whose clear acts at its level; with a model that clears only on an edge, ``hit_ready`` can keep its power-up value up to the first clock edge when the core reset is asserted from power-up.
 
 Not checked, or estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
