@@ -15,6 +15,6 @@ Release 1.1 is commit 4045221. Its design, constraints, flow and sign-off config
 
 With the release bars the record check ran at every level and found every figure equal to record run 028's, so the layouts of run 028 were rebuilt exactly: setup at SS and hold at FF +9.2 / +11.8 ps (slice), +4.2 / +10.7 ps (expander), +72.2 / +13.2 ps (top), +45.8 / +13.2 ps (ECO top); power 36.79, 18.72 and 196.54 mW (block; ECO revision 196.58 mW) against the 230 mW goal; IR drop 0.41%, 0.37% and 0.70% on the worst rail. Run 028 gives the other figures, which this run repeated.
 
-The hand-off checksum lists of this build are byte for byte those of record run 028's build, 31 files a revision, so two clean builds gave equal hand-off checksums for both revisions. They are kept as doc/checksums/release-1.1-base.SHA256SUMS and release-1.1-eco.SHA256SUMS (own SHA-256 c02a9561e0e8ecca... and 3f44488dc4400295...).
+The hand-off checksum lists of this build are byte for byte those of record run 028's build, 31 files a revision, so two clean builds gave equal hand-off checksums for both revisions. They were kept as doc/checksums/release-1.1-base.SHA256SUMS and release-1.1-eco.SHA256SUMS (own SHA-256 c02a9561e0e8ecca... and 3f44488dc4400295...). Since release run 031 named commit fe7c570 release 1.1, they are kept as doc/checksums/4045221-base.SHA256SUMS and 4045221-eco.SHA256SUMS.
 
 Not checked here: the drop-in comparison needs release 1.0's build and is not part of ``make signoff``; it ran on the equal hand-off of run 028, with the differences listed in signoff/pending. CI was not run on this commit alone; it passed on commits dfcfe05 and 068318f beside the record runs (run 028).

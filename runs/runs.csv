@@ -16,9 +16,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,2026-12-22,930f8e6,rfe_top,route,-3.5,-3.7,8.6,0,0,71762,global route after repair; cures off (2 repair buffers); abstract pin slots; strap band; pins off straps; shift setup +33.2 ps
 008,2026-12-22,930f8e6,rfe_top,finish,16.6,0,8.2,0,0,71762,extracted; 32531 cells; GDS merged with both partitions
 009,2026-12-22,00ce8b1,rfe_top,signoff,19.5,0,8.3,0,0,71762,signoff timing: slack passes in every mode and corner; 9 slew violations on test_mode's inverter net at SS
-010,2026-12-22,4c5111a,rfe_expander,signoff,23.8,0,3.6,0,0,8212,whole sign-off: SIGNOFF PASS after allowing test_mode unread, describing rst_core_async_n and switching assertions on after the first reset
-011,2026-12-22,4c5111a,rfe_slice,signoff,5.0,0,-3.3,0,0,10646,whole sign-off: layout, netlist and function checks pass; slack and mutants open as pending; floorplan fault overwritten by a rebuild in the copy (fixed)
-012,2026-12-23,acf7f2a,rfe_top,signoff,15.5,0,8.3,0,0,71762,first whole sign-off: slack clocks gatesim mutants drc lvs pass; crossings (listed since), ir 1.37% against 1.0%, levels and record fail
+010,2026-12-22,4c5111a,rfe_expander,signoff,23.8,0,3.6,0,0,8212,"whole sign-off: SIGNOFF PASS after allowing test_mode unread, describing rst_core_async_n and switching assertions on after the first reset"
+011,2026-12-22,4c5111a,rfe_slice,signoff,5.0,0,-3.3,0,0,10646,"whole sign-off: layout, netlist and function checks pass; slack and mutants open as pending; floorplan fault overwritten by a rebuild in the copy (fixed)"
+012,2026-12-23,acf7f2a,rfe_top,signoff,15.5,0,8.3,0,0,71762,"first whole sign-off: slack clocks gatesim mutants drc lvs pass; crossings (listed since), ir 1.37% against 1.0%, levels and record fail"
 013,2026-12-23,a815c69,rfe_slice,signoff,6.3,0,8.0,0,0,10646,signoff timing: reset pin minimum input delay 20 ps; hold -3.3 ps to +8.0 ps
 014,2026-12-23,9fc6ec6,rfe_slice,finish,8.4,0,7.3,0,0,10646,repair with the test ports free; scan ports at 60%
 014,2026-12-23,9fc6ec6,rfe_expander,finish,13.8,0,6.5,0,0,8212,repair with the test ports free; scan ports at 60%
@@ -59,7 +59,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,2026-12-23,acd395e,rfe_slice,timing,9.2,0,11.8,0,0,10646,SRAM port gates; sign-off timing group; power 36.79 mW (was 56.42)
 026,2026-12-23,acd395e,rfe_expander,timing,8.0,0,7.7,0,0,8212,table port gates and register gates; sign-off timing group; power 18.16 mW
 026,2026-12-23,acd395e,rfe_top,timing,69.7,0,12.4,0,0,71762,FIFO port gates and spine register gates; shift setup repair at the top; own cells 29.48 mW; block 194.8 mW
-026,2026-12-23,57e7ce9,rfe_top,finish,60.6,0,13.6,0,0,71762,expander and prefetch register gates out; drop-in: clk_score insertion +20.5 to +23.5 ps and feature ports +20.3 ps at SS, listed
+026,2026-12-23,57e7ce9,rfe_top,finish,60.6,0,13.6,0,0,71762,"expander and prefetch register gates out; drop-in: clk_score insertion +20.5 to +23.5 ps and feature ports +20.3 ps at SS, listed"
 027,2026-12-24,57e7ce9,rfe_slice,signoff,9.2,0,11.8,0,0,10646,whole sign-off from a fresh clone: 28 passed; faults 6 of 8 (no scan model of ICGx8DC; no area measure in a clean build); 36.79 mW
 027,2026-12-24,d5f2c36,all levels,ci,,,,,,,CI: 31 of 32 in 1170 s; timing-rfe_expander -1.3 ps on rst_core_n to reset_n (listed)
 027,2026-12-24,d5f2c36,rfe_expander,timing,-1.3,-1.3,10.6,0,0,8212,CI timing group; power 18.72 mW
@@ -67,7 +67,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,2026-12-24,d5f2c36,rfe_top_eco,timing,39.8,0,12.2,0,0,71762,CI timing group; ECO budgets +44.1/+80.1/+94.3 ps flat
 027,2026-12-24,1ff90b1,all levels,ci,,,,,,,CI with the expander's miss listed: 32 of 32 passed in 1149 s
 028,2026-12-24,dfcfe05,rfe_expander,timing,5.9,0,10.0,0,0,8212,threshold swap of one RVT hold buffer on rst_core_n to reset_n; timing group
-028,2026-12-24,dfcfe05,rfe_top,signoff,83.8,0,12.7,0,0,71762,record run of dfcfe05: 29 passed, gatesim failed from seed3 (hit_ready did not fall with rst_core_n); clk_score rebuilt at 25 sinks a leaf
+028,2026-12-24,dfcfe05,rfe_top,signoff,83.8,0,12.7,0,0,71762,"record run of dfcfe05: 29 passed, gatesim failed from seed3 (hit_ready did not fall with rst_core_n); clk_score rebuilt at 25 sinks a leaf"
 028,2026-12-24,dfcfe05,all levels,ci,,,,,,,CI beside the record run (TEST_JOBS=3): 32 of 32 passed in 1742 s
 028,2026-12-24,068318f,rfe_slice,signoff,9.2,0,11.8,0,0,10646,record run: SIGNOFF PASS; 36.79 mW
 028,2026-12-24,068318f,rfe_expander,signoff,4.2,0,10.7,0,0,8212,record run: SIGNOFF PASS; 18.72 mW; hit_ready held low by the reset's level
@@ -80,3 +80,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,2026-12-24,7905b86,rfe_top,signoff,82.6,0,12.6,0,0,71762,record run: SIGNOFF PASS; block power 196.6 mW; drop-in 0 misses (working tree of the same hand-off)
 030,2026-12-24,7905b86,rfe_top_eco,signoff,42.5,0,12.6,0,0,71762,record run: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; 82 resized; ECO budgets +54.8/+60.9/+191.9 ps flat
 030,2026-12-24,7905b86,all levels,ci,,,,,,,CI beside the record run (TEST_JOBS=3): 32 of 32 passed in 1805 s
+031,2026-12-24,fe7c570,rfe_slice,signoff,9.2,0,11.8,0,0,10646,release run of release 1.1: SIGNOFF PASS; record check equal to run 030
+031,2026-12-24,fe7c570,rfe_expander,signoff,6.1,0,7.8,0,0,8212.1,release run of release 1.1: SIGNOFF PASS; record check equal to run 030
+031,2026-12-24,fe7c570,rfe_top,signoff,82.6,0,12.6,0,0,71762,release run of release 1.1: SIGNOFF PASS; block power 196.6 mW; drop-in 0 misses on this build
+031,2026-12-24,fe7c570,rfe_top_eco,signoff,42.5,0,12.6,0,0,71762,release run of release 1.1: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; 82 resized; hand-off checksums equal to run 030's
+031,2026-12-24,fe7c570,all levels,release,,,,,,,release 1.1: SIGNOFF PASS at all four with release bars; record equal to run 030; 5945 s; hand-off checksums equal to run 030

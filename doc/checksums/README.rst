@@ -18,13 +18,21 @@ Each release keeps the checksum lists of its two hand-off packages here. They ar
      - 1.0, ECO revision
      - 1cae452
      - the same run; the list's own SHA-256 begins 1912adf59b73366f
-
-To compare a rebuild, run ``sha256sum -c`` on the list in the revision's folder under build/handoff/. Every line must say OK.
    * - ``release-1.1-base.SHA256SUMS``
      - 1.1, base revision
-     - 4045221
-     - release run 029, a clean ``make signoff`` with the release bars of that commit; equal to record run 028's list of commit 068318f; the list's own SHA-256 begins c02a9561e0e8ecca
+     - fe7c570
+     - release run 031, a clean ``make signoff`` with the release bars of that commit; equal to record run 030's list of commit 7905b86; the list's own SHA-256 begins b02128457d4e7559
    * - ``release-1.1-eco.SHA256SUMS``
      - 1.1, ECO revision
+     - fe7c570
+     - the same runs; the list's own SHA-256 begins 84c30dd25bbb6f41
+   * - ``4045221-base.SHA256SUMS``
+     - commit 4045221, base revision, first named release 1.1 and replaced by commit fe7c570
+     - 4045221
+     - release run 029 of that commit; equal to record run 028's list of commit 068318f; the list's own SHA-256 begins c02a9561e0e8ecca
+   * - ``4045221-eco.SHA256SUMS``
+     - commit 4045221, ECO revision
      - 4045221
      - the same runs; the list's own SHA-256 begins 3f44488dc4400295
+
+To compare a rebuild, run ``sha256sum -c`` on the list in the revision's folder under build/handoff/. Every line must say OK. Every constraint file in release 1.1's lists is byte for byte release 1.0's.
