@@ -177,7 +177,7 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
      - Register gates move the mean clock arrival and the top's tree is rebalanced, while the SDC, written against the layout's own mean arrival, stays byte for byte the same, so an SDC comparison cannot see moved port timing.
      - medium
      - The drop-in comparison (``make dropin``) also reads the Liberty views at the specification's port conditions and holds the top's clock tree paths, and the common shift of its functional ports' arcs for each clock, to 20 ps of release 1.0's.
-     - runs 026 to 028 (both revisions against release 1.0 built from its commit in run 025); run 028 leaves the top's ``clk_score`` max tree path 21.6 to 26.2 ps earlier than release 1.0's, listed in signoff/pending
+     - runs 026 to 028 (both revisions against release 1.0 built from its commit in run 025); run 028 left the top's ``clk_score`` max tree path 21.6 to 26.2 ps earlier than release 1.0's, listed in signoff/pending then; release run 031 (0 misses in both revisions on its own build, that path 18.3 ps earlier, listed as a weakness)
    * - P6
      - The release 1.0 notes said that the release is tagged ``release-1.0``, but the landed repository holds no tag.
      - low
@@ -187,7 +187,7 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
      - Release 1.0's hand-off checksums were compared in run 024 but committed nowhere, so a chip team that rebuilds the block has nothing to compare with.
      - medium
      - Each release's two checksum lists are kept in doc/checksums/, copied from ``make handoff``'s output of a clean build of the release commit.
-     - run 025 (release 1.0's lists, whose own digests begin 6220832b1eebc013 and 1912adf59b73366f)
+     - run 025 (release 1.0's lists, whose own digests begin 6220832b1eebc013 and 1912adf59b73366f); release run 031 (release 1.1's lists, b02128457d4e7559 and 84c30dd25bbb6f41, equal to record run 030's)
    * - P8
      - New gates could shut a register through reset, the expander's +1.4 ps could be read as the table path when it is the ``rst_core_n`` to ``reset_n`` path, and the bank faults planted by exact text could stop applying after the RTL changes.
      - low
@@ -202,7 +202,7 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
      - The top's ``clk_score`` registers spread wider after the FIFO read side moved west, the tree builder made leaves of half release 1.0's size and a fourth level, and the port gates' clock pins slowed the two tree buffers they hang on by 20 and 26 ps. The drop-in comparison showed insertion and feature arcs 20 to 25 ps later than release 1.0's.
      - medium
      - ``clk_score`` is built again with 25 sinks a leaf, and a tree buffer that drives a port gate takes the largest cell of its siblings (flow/top/settings.tcl, cts.tcl).
-     - run 028 (min tree path -1.9 to -3.1 ps, ports' common shift +0.1 and +1.8 ps); the max tree path, set by the FIFO SRAM read clocks, is 21.6 to 26.2 ps earlier and listed in signoff/pending
+     - run 028 (min tree path -1.9 to -3.1 ps, ports' common shift +0.1 and +1.8 ps); the max tree path, set by the FIFO SRAM read clocks, was 21.6 to 26.2 ps earlier there and listed in signoff/pending then; release run 031 (``clk_score`` tree paths -18.3 to -8.8 ps, within the 20 ps tolerance, listed as a weakness)
    * - P11
      - The top's gate-level simulation reads the partitions' RTL, whose ``hit_ready`` register clears on the falling edge of its asynchronous reset. From the random start seed3 the top's reset synchronizer powered up asserting that reset while the register held 1, so no edge came, and the bench's first reset found ``hit_ready`` still high (``hit_ready did not fall with rst_core_n``) in all 12 runs. A chip-level RTL simulation from a random start can meet the same state.
      - medium
@@ -212,4 +212,4 @@ The release 1.1 plan, which gates each SRAM port's clock on its own access and g
      - The reset gate of P11 on ``hit_ready`` added a combinational arc from the asynchronous core reset to ``hit_ready`` to the expander's and the top's timing views, and three constraint lines, so the drop-in comparison against release 1.0 found 29 misses in each revision. Release 1.0's register had the same clear, but the views model no path through a register's asynchronous clear.
      - medium
      - The gate is gone and the three constraint lines with it. ``hit_ready`` is again one register with an asynchronous clear, now written as the kit's cell that synthesis chose for it in release 1.0 (``rfe_reset_flop`` in rtl/common, DFFASRHQNx1 in LVT), whose models act at the clear's level, also when the reset is asserted from power-up. The layout and the views keep release 1.0's structure at that port.
-     - run 030 (the top's gate-level simulation 24 of 24 with seed3 on the working tree, the drop-in comparison with 0 misses in each revision, and the record run's SIGNOFF PASS at every level); no release run of this change yet
+     - run 030 (the top's gate-level simulation 24 of 24 with seed3 on the working tree, the drop-in comparison with 0 misses in each revision, and the record run's SIGNOFF PASS at every level); release run 031 of commit fe7c570 (SIGNOFF PASS at every level of both revisions, gate-level simulation 24 of 24, drop-in comparison 0 misses on its own build)

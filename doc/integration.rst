@@ -106,14 +106,16 @@ Hand-off views
 
 LEVEL is ``rfe_slice``, ``rfe_expander`` or ``rfe_top``, and the make targets take the short names (``slice``, ``expander``, ``top``). Each Liberty view is written in a session of its own with one corner loaded, from constraints without the ports' driving cell, so that the fast view keeps the fast clock-to-output. The constraints are read with the level's folder as the working directory. They source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the port budgets count from.
 
-The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of the release commit, the release run's and a CI run's, gave byte-identical checksum lists for both revisions, 31 files each (run 024). Release 1.0's two lists are kept in doc/checksums/, so that a rebuild of commit 1cae452 can be checked with ``sha256sum -c``.
+The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of each release, for release 1.1 record run 030's and release run 031's and for release 1.0 the release run's and a CI run's (run 024), gave byte-identical checksum lists for both revisions, 31 files each. Each release's two lists are kept in doc/checksums/, so that a rebuild of its commit can be checked with ``sha256sum -c``.
 
-Release 1.1 (commit 4045221) drops in for release 1.0 with the same outline and pins. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone: every abstract is equal to release 1.0's and the top's clock tree paths and ports' timing hold within 20 ps (run 028). The top's timing views add a combinational arc from ``rst_core_n`` to ``hit_ready`` (about 150 to 170 ps at SS), and the top's shift and crossing constraints each add one false path for it, from the expander's gate that holds ``hit_ready`` low by the reset's level; the release notes give the reasons. Release 1.1's two checksum lists are in doc/checksums/. Commit 47d0b35, signed off by record run 030 but not yet by a release run, has none of these differences: its views and constraints drop-in compare with 0 misses in both revisions. Its ``hit_ready`` register is the kit's cell DFFASRHQNx1 in LVT (rtl/common/rfe_reset_flop.sv); a chip-level simulation of the RTL needs a model of that cell whose clear acts at its level, as the kit's model and sign-off's model from the Liberty do, or ``hit_ready`` can keep its power-up value up to the first clock edge when the core reset is asserted from power-up.
+Release 1.1 (commit fe7c570) drops in for release 1.0 with the same outline, pins and constraint files. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone. On release run 031's build it found 0 misses in both revisions: every abstract is equal to release 1.0's, every constraint file is byte for byte release 1.0's, and the top's clock tree paths and ports' timing hold within 20 ps. At the top at SS, ``clk_core``'s insertion is up to 9.8 ps later and ``clk_score``'s up to 18.3 ps earlier, and the functional ports' timing moves by a common +10.4 ps (``clk_core``) and -10.7 ps (``clk_score``; ECO revision -7.2 ps). Commit 4045221, first named release 1.1, had a combinational arc from ``rst_core_n`` to ``hit_ready`` in the top's timing views and three more constraint lines; fe7c570 replaces it, and the release notes say what differs.
+
+Release 1.1's ``hit_ready`` register is the kit's cell DFFASRHQNx1 in LVT (rtl/common/rfe_reset_flop.sv). A chip-level simulation of the RTL needs a model of that cell whose clear acts at its level, as the kit's model and sign-off's model from the Liberty do, or ``hit_ready`` can keep its power-up value up to the first clock edge when the core reset is asserted from power-up.
 
 Sign-off
 --------
 
-Release 1.1 is commit 4045221, and release 1.0 commit 1cae452. Every level of both revisions of each release passed the whole sign-off command with its release bars (SIGNOFF PASS), release 1.1 in release run 029 and release 1.0 in run 024, each from a fresh clone of its commit, with the outline goals in force, together with the project's own checks: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan and SLVT checks and the IR drop added across levels. The README has release 1.1's figures.
+Release 1.1 is commit fe7c570, and release 1.0 commit 1cae452. Every level of both revisions of each release passed the whole sign-off command with its release bars (SIGNOFF PASS), release 1.1 in release run 031 and release 1.0 in run 024, each from a fresh clone of its commit, with the outline goals in force, together with the project's own checks: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan and SLVT checks and the IR drop added across levels. The README has release 1.1's figures.
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +124,14 @@ Release 1.1 is commit 4045221, and release 1.0 commit 1cae452. Every level of bo
      - Base revision
      - ECO revision
    * - ``rfe_slice``
-     - SIGNOFF PASS, run 029 (release 1.0: run 024)
+     - SIGNOFF PASS, run 031 (release 1.0: run 024)
      - the base's
    * - ``rfe_expander``
-     - SIGNOFF PASS, run 029 (release 1.0: run 024)
+     - SIGNOFF PASS, run 031 (release 1.0: run 024)
      - the base's
    * - ``rfe_top``
-     - SIGNOFF PASS, run 029 (release 1.0: run 024)
-     - SIGNOFF PASS as ``rfe_top_eco``, run 029 (release 1.0: run 024)
+     - SIGNOFF PASS, run 031 (release 1.0: run 024)
+     - SIGNOFF PASS as ``rfe_top_eco``, run 031 (release 1.0: run 024)
 
 The ECO is a script on the routed base top (eco/top.tcl). It changes only the following, and its sign-off's [frozen] table found no other change against the base's routed layout: ports, clock tree, logic, placement, outline, pins and pin order are unchanged except for the moved pins.
 
@@ -141,9 +143,9 @@ The ECO is a script on the routed base top (eco/top.tcl). It changes only the fo
    * - feature pins moved to the north edge
      - 260
    * - nets whose wiring changed, as the [frozen] check counts them (the 260 feature nets among them)
-     - 289 in release 1.1 (283 in release 1.0)
+     - 269 in release 1.1 (283 in release 1.0)
    * - port buffers swapped to their SLVT twins, same footprint
-     - 70 in release 1.1 (61 in release 1.0)
+     - 82 in release 1.1 (61 in release 1.0)
    * - cells added or moved
      - 0
 

@@ -165,7 +165,7 @@ After detailed routing, a stage of its own (flow/scripts/vt_swap.tcl) swaps each
 Resets and test
 ---------------
 
-Each reset has one synchronizer at the top. It gives an output that is asserted asynchronously and released after two clock edges, used only for the asynchronous clear of the ``hit_ready`` and ``feat_valid`` pin flops (the expander also holds ``hit_ready`` low by its level, since a register model that clears on a falling edge sees none when the synchronizer powers up asserting it), and a fully synchronous reset whose assertion and release are both clocked, which drives every other reset. A reset asserted just before a clock edge can therefore never reach some registers of a commit and miss others. The partitions register the synchronous reset at their pins, so every unit leaves reset in a known cycle. Each reset also crosses into the other domain through a synchronizer of the same kind.
+Each reset has one synchronizer at the top. It gives an output that is asserted asynchronously and released after two clock edges, used only for the asynchronous clear of the ``hit_ready`` and ``feat_valid`` pin flops (the expander's ``hit_ready`` register is written as the kit's cell DFFASRHQNx1, rtl/common/rfe_reset_flop.sv, whose models take the clear at its level, since an RTL register that clears on a falling edge sees none when the synchronizer powers up asserting it), and a fully synchronous reset whose assertion and release are both clocked, which drives every other reset. A reset asserted just before a clock edge can therefore never reach some registers of a commit and miss others. The partitions register the synchronous reset at their pins, so every unit leaves reset in a known cycle. Each reset also crosses into the other domain through a synchronizer of the same kind.
 
 The minimum reset length is 14.8 ns, 16 ``clk_score`` and 20 ``clk_core`` cycles. It covers the two-flop synchronizer in each domain, the crossing into the other domain (three cycles of the other clock), the registered reset at the partition pins, and the emptying of the descriptor FIFO's eight entries on a score reset, with margin.
 
@@ -487,8 +487,8 @@ The sign-off command judges each level on its own. Our own scripts measure the r
      - ``scan_input_tied`` (slice)
    * - four-state reset simulation of the RTL
      - ``xcheck``
-     - no control output unknown after reset; at every release of the core reset, the expander's ``hit_ready`` register and synchronous reset are 0 (the reason for the false path in rfe_top_crossings.sdc)
-     - ``feat_valid_without_reset`` (top); the release check failed once with the expander's reset register tied high (run 028)
+     - no control output unknown after reset, and ``hit_ready`` 0 from the second clock edge of every core reset on
+     - ``feat_valid_without_reset`` (top)
    * - drain rule, bank clock gate stop, SRAM reads and SRAM port clocks inside every bank, in every testbench run (tb/rfe_bank_checks.sv)
      - ``bank-checks``
      - no increment of a drained slot left in a bank, no gated clock edge after an idle cycle, no SRAM read without an operation at R, no SRAM clock edge on a port that is not enabled
@@ -509,14 +509,14 @@ The sign-off command judges each level on its own. Our own scripts measure the r
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen at commit 5d00ec6. Release 1.1 reopened it for power, with the reasons given in the Power section and in each commit message: the SRAM port gates and the top's register gates (commit acd395e), the removal of the expander's and the output stage's register gates, which moved port timing (commit 57e7ce9), and the expander's hold of ``hit_ready`` low by the core reset's level, after the top's gate-level simulation failed from one random start (run 028). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message, and the bench's coverage (90% of lines and branches) is checked in CI together with the mutants.
+Release 1.0's RTL was frozen at commit 5d00ec6. Release 1.1 reopened it for power, with the reasons given in the Power section and in each commit message: the SRAM port gates and the top's register gates (commit acd395e), the removal of the expander's and the output stage's register gates, which moved port timing (commit 57e7ce9), and ``hit_ready``'s register written as the kit's cell with an asynchronous clear, after the top's gate-level simulation failed from one random start (run 028) and a gate that held ``hit_ready`` low by the reset's level broke the drop-in comparison (commit 0a1b23e, run 030). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message, and the bench's coverage (90% of lines and branches) is checked in CI together with the mutants.
 
 Sign-off's bench may not reach inside the design, and its mutants check flattens each level, so the testbench's bank checks (``make bank-checks``) run outside it. They test the drain rule, the bank clock gates and the SRAM reads inside every bank (tests/cases/README.rst, Bank checks). Of the mutants that survived run 020, slice mutants 0, 5, 8, 96 and 97 and top mutants 24 and 111 each fail a bank check when applied by hand to a copy of the RTL. The other survivors (expander 25, slice 22 and 105, top 10 and 93) need states that the design never reaches, or a start state other than all ones, as tests/cases/README.rst, Mutants, explains.
 
 Late change
 -----------
 
-The ECO revision moves the feature stream to the east half of the north edge in the same pin order, with a 50% output delay, and tightens the hit stream to 52% in and 50% for ``hit_ready``, with no new flops and at most 3% of the cells of a level added or moved. The base design is built for it. The hit registers sit beside their pins with no logic but the reset's gate on ``hit_ready``, so the base meets the ECO's hit budgets. The feature output registers sit at the north side of the spine's east end. The top's M7 power straps over slice 1 leave tracks for the moved feature wires.
+The ECO revision moves the feature stream to the east half of the north edge in the same pin order, with a 50% output delay, and tightens the hit stream to 52% in and 50% for ``hit_ready``, with no new flops and at most 3% of the cells of a level added or moved. The base design is built for it. The hit registers sit beside their pins with only an inverter and the port buffer after the ``hit_ready`` register, so the base meets the ECO's hit budgets. The feature output registers sit at the north side of the spine's east end. The top's M7 power straps over slice 1 leave tracks for the moved feature wires.
 
 The ECO is a script on the routed top (eco/top.tcl), which make runs on the base's final database into build/rfe_top_eco/. Its constraints are the base's with one patch (eco/rfe_top.func.sdc.patch) that sets the three new budgets: 385.2 ps at the hit inputs, 370.4 ps at ``hit_ready`` and 454.5 ps at the feature outputs. ``feat_ready`` keeps its 45%.
 
@@ -525,7 +525,7 @@ The script moves the 260 feature pins (``feat_valid``, ``feat_data``, ``feat_las
 .. image:: images/rfe_top_eco_routed.png
    :alt: routed top of the ECO revision on M5 to M7: the feature nets leave the spine's east end and cross slice 1 on M7 to the north edge, beside the FIFO SRAMs and east of the keep-out
 
-The picture (``make eco-image``, drawn from the revision's routed DEF on M5 to M7 with the supply nets left out) shows the feature nets (cyan) leaving the spine's east end and crossing slice 1 to the north edge. They pass over the easternmost FIFO SRAM (red) and stay well east of the keep-out (yellow) and its 14 um and 6 um channels. The other wires are drawn faint. They are the spine's own wiring and the M7 wires that cross the slices to the scan pins on the south edge.
+The picture (``make eco-image``, drawn from the revision's routed DEF of release run 031 on M5 to M7 with the supply nets left out) shows the feature nets (cyan) leaving the spine's east end and crossing slice 1 to the north edge. They pass over the easternmost FIFO SRAM (red) and stay well east of the keep-out (yellow) and its 14 um and 6 um channels. The other wires are drawn faint. They are the spine's own wiring and the M7 wires that cross the slices to the scan pins on the south edge.
 
 The expander needs no change, since its hit ports already carry budgets tighter than the ECO's at the top. The ECO revision therefore uses both partitions of the base as they are, with their base sign-off. Its top has a sign-off configuration of its own (signoff/rfe_top_eco.toml) with the same locked limits and a [frozen] table against the base's routed DEF. That table holds the ports, clock tree, logic, placement, outline, pins and pin order, except the moved pins and ``clk_score`` and ``rst_score_n``, whose place is kept but whose neighbours left. A goal holds the cells added or moved to 3% of the placed cells. The ECO's port budgets are held in two places. The revision's SDC carries them, and sign-off's slack check times it. Flat timing of the revision (``make eco-flat``) sets the three budgets from the clock periods on its own and fails on negative slack, and the planted fault ``eco_budget_slow_hit_ready`` shows that measurement failing on the base layout. The configuration repeats no port entry for them, because sign-off binds each port to the first entry that names it, which is the locked limits' 40% and 45%. A revision SDC with the base's 296.3 ps at the hit inputs passed sign-off's sdc check, so such entries would only have looked like a check. The equivalence proof of the revision's netlist against the RTL runs in CI with the base's.
 

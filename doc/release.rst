@@ -4,14 +4,18 @@ Hopkinsia-RFE release notes
 Release 1.1
 -----------
 
-Release 1.1 is a drop-in replacement for release 1.0 that draws less power: the same die, pins, pin order, clocks, power grid and partition outlines, and port timing within the drop-in comparison's tolerance, with every level of both revisions signed off again. It is commit 4045221, signed off by release run 029 (runs/029-release-1.1.rst): one ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of that commit with an empty build folder, which gave SIGNOFF PASS at every level of both revisions, with every recorded figure equal to record run 028's, and every check of the project's own passing. The drop-in comparison's differences, new timing arcs from the core reset to ``hit_ready`` and three constraint lines, stood in signoff/pending at that commit and are described below. Commit 47d0b35 removes them (run 030, below), and its release run has not been made.
+Release 1.1 is a drop-in replacement for release 1.0 that draws less power: the same die, pins, pin order, clocks, power grid, partition outlines and constraint files, and port timing within the drop-in comparison's tolerance, with every level of both revisions signed off again. It is commit fe7c570, signed off by release run 031 (runs/031-release-1.1.rst): one ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of that commit with an empty build folder, which gave SIGNOFF PASS at every level of both revisions in 99 minutes, with every recorded figure equal to record run 030's (commit 7905b86, the same design, flow and configurations) and every check of the project's own passing. Its drop-in comparison against release 1.0 finds 0 misses in both revisions, and signoff/pending is empty.
+
+Commit 4045221 was named release 1.1 first (release run 029). Its drop-in comparison found 29 misses in each revision, which stood in signoff/pending: a gate that held ``hit_ready`` low by the core reset's level gave the expander's and the top's timing views a combinational arc from the reset to ``hit_ready``, and three constraint lines came with it. Commit fe7c570 replaces it, and a chip team that took 4045221 should take fe7c570 in its place. "Commit 4045221" below says what differs.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 drew 297.9 mW on the workload at the typical corner, and 176 mW of it went into SRAM clock pins, which the SRAM views charge at every edge whether or not the port is enabled (run 025). Release 1.1 gives every SRAM port a clock gate of its own, opened only in a cycle that accesses that port: the bank SRAMs' read and write ports, the FIFO SRAMs' write and read ports, and the table SRAMs. The gates take the place of the clock buffers that release 1.0 hung two levels above the register leaves, so the SRAMs keep their early edge. The top also gates its lane queues' storage (on the workload every increment flows through an empty queue, so the storage never loads), its status buffer entries and the FIFO's write data. The proximity tracker's redundant ``last_valid`` and the slice lane queues' unreachable fifth-entry logic are gone. Gates on the expander's registers and on the output stage's prefetch entries were built and taken out again, because they moved the expander's and ``clk_score``'s trees and with them the port timing (run 026).
 
-The layout flow gained three changes in run 028. The top's ``clk_score`` tree is built with 25 sinks a leaf, as release 1.0's tree had unasked, and the tree buffers that drive the top's SRAM port gates take the largest cell among their siblings, so that ``clk_score``'s insertion and the feature arcs stay where release 1.0 had them. A stage on the routed database swaps RVT buffers on paths short of setup at SS for their LVT twins, which closed the expander's reset path. The expander holds ``hit_ready`` low by the core reset's level beside its register, because the top's gate-level simulation found ``hit_ready`` high at the first reset from one random start.
+The layout flow gained three changes in run 028. The top's ``clk_score`` tree is built with 25 sinks a leaf, as release 1.0's tree had unasked, and the tree buffers that drive the top's SRAM port gates take the largest cell among their siblings, so that ``clk_score``'s insertion and the feature arcs stay where release 1.0 had them. A stage on the routed database swaps RVT buffers on paths short of setup at SS for their LVT twins, which closed the expander's reset path.
+
+``hit_ready``'s register is written as the kit's cell that synthesis chose for it in release 1.0, DFFASRHQNx1 in LVT (rtl/common/rfe_reset_flop.sv), because the top's gate-level simulation found ``hit_ready`` high at the first reset from one random start while the register was written as RTL that clears only on the reset's falling edge (run 028). The cell's models act at the clear's level, and the top's gate-level simulation passes from every start (24 of 24, run 030).
 
 The outline and every pin are now fixed settings of the flow, equal to release 1.0's, so that an RTL change cannot move them.
 
@@ -23,7 +27,7 @@ Power
 
    * - Level
      - Release 1.0 (run 025)
-     - Release 1.1 (record run 028)
+     - Release 1.1 (release run 031)
    * - ``rfe_slice`` (``u_slice0``'s run)
      - 56.42 mW
      - 36.79 mW
@@ -32,40 +36,45 @@ Power
      - 18.72 mW
    * - ``rfe_top``'s own cells
      - 51.44 mW
-     - 30.68 mW
+     - 30.72 mW
    * - block (goal at most 230 mW)
      - 297.9 mW
-     - 196.5 mW
+     - 196.6 mW (ECO revision 196.63 mW)
 
-By group, the SRAM clock pins fell from 176.1 to 84.0 mW, the flops from 51.4 to 43.4 mW and the clock tree buffers from 22.0 to 20.4 mW (run 028 gives every group by level). The SRAM power that the specification states (38.0 mW) and the SRAM leakage (4.9 mW) are unchanged.
+By group, the SRAM clock pins fell from 176.1 to 84.0 mW, the flops from 51.4 to 43.4 mW and the clock tree buffers from 22.0 to 20.4 mW (run 031 gives every group by level). The SRAM power that the specification states (38.0 mW) and the SRAM leakage (4.9 mW) are unchanged.
 
 The block figure is the top's own cells, the expander's run and four times the slice's run. The slice's run measures ``u_slice0``, the busiest slice on the workload (lanes 2 and 5 always land in it), so the figure counts the busiest slice four times and is above what the block draws. The SRAM views charge their clock pins at every edge, so the SRAM share of the saving is what this model gives. On silicon the saving depends on the real macros' power when deselected.
 
 Drop-in comparison
 ~~~~~~~~~~~~~~~~~~
 
-``make dropin`` compares both revisions' hand-off with release 1.0 built from commit 1cae452 (run 025). For the top, which the chip places, the comparison holds each clock's insertion delay and the common shift of its functional ports' timing arcs to 20 ps, read at the specification's port conditions. On the layouts of commit 068318f (run 028) every level's abstract (size, pin names, directions, layers and shapes) is equal, and at the top at SS ``clk_core``'s tree paths move by -4.8 to +14.2 ps and ``clk_score``'s by -13.8 to -1.8 ps, and the functional ports' common shift is -2.9 ps for ``clk_core`` and -4.2 ps (ECO revision -0.2 ps) for ``clk_score``. ``clk_score`` is built with 25 sinks a leaf, as release 1.0's tree had unasked, since the builder otherwise gave it a fourth level (run 028).
+``make dropin`` compares both revisions' hand-off with release 1.0 built from commit 1cae452 (run 025). For the top, which the chip places, the comparison holds each clock's insertion delay and the common shift of its functional ports' timing arcs to 20 ps, read at the specification's port conditions. On release run 031's build it found 0 misses in both revisions. Every level's abstract (size, pin names, directions, layers and shapes) is equal, and every constraint file is byte for byte release 1.0's. At the top at SS ``clk_core``'s tree paths move by -1.0 to +9.8 ps and ``clk_score``'s by -18.3 to -8.8 ps, and the functional ports' common shift is +10.4 ps for ``clk_core`` and -10.7 ps for ``clk_score`` (ECO revision -7.2 ps). ``clk_score`` is built with 25 sinks a leaf, as release 1.0's tree had unasked, since the builder otherwise gave it a fourth level (run 028).
 
-The comparison lists these differences, which stand in signoff/pending. The expander holds ``hit_ready`` low by the core reset's level beside its register, because the top's gate-level simulation found ``hit_ready`` high at the first reset from one random start (run 028). So the expander's and the top's timing views have a combinational arc from the asynchronous reset to ``hit_ready`` (at the top from ``rst_core_n``, about 150 to 170 ps at SS). Release 1.0's silicon had that path through the register's clear, which its views did not model. The constraints gain three lines: the expander's functional constraints bound the new path by one period, the top's shift constraints take ``rst_core_n`` to ``hit_ready`` out of scan shift, and the top's crossing constraints take the reset synchronizer's release to ``hit_ready`` as a false path, which the four-state reset bench checks at every release. Every budget and clock is release 1.0's.
+Hand-off
+~~~~~~~~
 
-After release 1.1: commit 47d0b35
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Two clean builds of this design, record run 030's (commit 7905b86) and release run 031's (commit fe7c570), gave the same checksum lists for both revisions, 31 files each. Both lists are kept in doc/checksums/ (``release-1.1-base.SHA256SUMS`` and ``release-1.1-eco.SHA256SUMS``), for ``sha256sum -c`` in build/handoff/base and build/handoff/eco. The ECO revision added, removed and moved 0 cells and resized 82 port buffers to their SLVT twins; its [frozen] table found 0 changes.
 
-The gate that holds ``hit_ready`` low by the reset's level is gone, and ``hit_ready`` is again one register with an asynchronous clear, written now as the kit's cell that synthesis chose for it in release 1.0 (DFFASRHQNx1 in LVT, rtl/common/rfe_reset_flop.sv). The cell's models act at the clear's level, so the top's gate-level simulation passes from every start (24 of 24, seed3 included), and the three constraint lines are gone. The drop-in comparison against release 1.0 then finds 0 misses in both revisions: every abstract and constraint file is equal, and at the top at SS ``clk_core``'s tree paths move by -1.0 to +9.8 ps and ``clk_score``'s by -18.3 to -8.8 ps, with the functional ports' common shift +10.4 ps for ``clk_core`` and -10.7 ps for ``clk_score`` (ECO revision -7.2 ps). Record run 030 (commit 7905b86, the same design as 47d0b35) gave SIGNOFF PASS at every level of both revisions: setup and hold slice +9.2 / +11.8 ps, expander +6.1 / +7.8 ps, top +82.6 / +12.6 ps, ECO top +42.5 / +12.6 ps, block power 196.6 mW. Its release run has not been made.
+Commit 4045221
+~~~~~~~~~~~~~~
 
+Commit 4045221 signed off every level of both revisions (release run 029) at the same power within 0.1 mW, but its expander held ``hit_ready`` low by the reset's level beside its register (``hit_ready = ready_q & (reset_async_n | test_mode)``). So its expander's and top's timing views had a combinational arc from the asynchronous core reset to ``hit_ready`` (at the top from ``rst_core_n``, about 150 to 170 ps at SS), which release 1.0's views, modelling no path through a register's clear, did not have. Its constraints had three more lines: the expander's functional constraints bounded that path by one period, the top's shift constraints took ``rst_core_n`` to ``hit_ready`` out of scan shift, and the top's crossing constraints took the reset synchronizer's release to ``hit_ready`` as a false path. Its checksum lists are kept as doc/checksums/4045221-base.SHA256SUMS and 4045221-eco.SHA256SUMS. Release 1.1 at fe7c570 has none of these differences.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
 
 - Nothing checks that the top's register gates and the table and FIFO port gates stop. Mutants that hold the FIFO write data gate or table 0's port gate open survive (top 94, expander 4), and they cost only power. The bank checks cover the bank gates and the bank SRAM port clocks.
 - The guard that keeps a slice lane queue's last entry from taking a fifth makes an equivalent mutant (top 6), which no test can catch.
 - The spine's lane queues never store an entry on the workload, so their storage gate saves power only because every increment flows through. A workload with bank conflicts stores entries and draws more.
 - flow/checks/power_groups.py counts a partition at the figure of the report it finds in the folder beside the top's, whatever run left it there.
-- The top's ``clk_score`` max tree path is set by the FIFO SRAMs' read clocks and follows the placement of their port gates' leaves. It was 21.6 to 26.2 ps earlier than release 1.0's on one layout of run 028, is 9.1 to 13.8 ps earlier in the release and 14.2 to 18.3 ps earlier at commit 47d0b35 (run 030), against the 20 ps tolerance.
-- The expander's setup at SS has 4.2 ps, its smallest margin of both releases' levels, on a path inside the expander (+6.1 ps at commit 47d0b35, whose hold at FF is +7.8 ps, run 030).
-- At commit 47d0b35 a chip-level simulation of the RTL needs a model of the ``hit_ready`` register's cell whose clear acts at its level; with a model that clears only on an edge, ``hit_ready`` can keep its power-up value up to the first clock edge when the core reset is asserted from power-up.
+- The top's ``clk_score`` max tree path is set by the FIFO SRAMs' read clocks and follows the placement of their port gates' leaves. It is 14.2 to 18.3 ps earlier than release 1.0's (runs 030 and 031), against the 20 ps tolerance; on one layout of run 028 it was 21.6 to 26.2 ps earlier.
+- The expander has the smallest margins of the release's levels: setup +6.1 ps at SS, on a path inside the expander, and hold +7.8 ps at FF.
+- A chip-level simulation of the RTL needs a model of the ``hit_ready`` register's cell whose clear acts at its level, as the kit's model and sign-off's model from the Liberty do. With a model that clears only on an edge, ``hit_ready`` can keep its power-up value up to the first clock edge when the core reset is asserted from power-up.
 
 Not checked, or estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The items of release 1.0 below stand. In addition, the SRAM power saving rests on the views' clock pin power, the power figures on the workload's activity, and the block figure on four copies of ``u_slice0``.
+The items of release 1.0 below stand. In addition, the SRAM power saving rests on the views' clock pin power, the power figures on the workload's activity, and the block figure on four copies of ``u_slice0``. CI was not run on a clone of commit fe7c570 beside its release run; it passed on commit 7905b86 (run 030), whose design and flow are the release's.
 
 Release 1.0
 -----------
