@@ -74,7 +74,7 @@ Known weaknesses
 Not checked, or estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The items of release 1.0 below stand. In addition, the SRAM power saving rests on the views' clock pin power, the power figures on the workload's activity, and the block figure on four copies of ``u_slice0``. CI was not run on a clone of commit fe7c570 beside its release run; it passed on commit 7905b86 (run 030), whose design and flow are the release's.
+The items of release 1.0 below stand. In addition, the SRAM power saving rests on the views' clock pin power, the power figures on the workload's activity, and the block figure on four copies of ``u_slice0``. CI was not run beside the release run; after it, CI passed 32 of 32 steps on a fresh clone of commit d5f0486, which adds only the run record and documents to fe7c570 (run 031).
 
 Release 1.0
 -----------

@@ -133,4 +133,4 @@ The figures are those of run 030: at the top at SS ``clk_core``'s tree paths mov
 Not checked here
 ----------------
 
-CI was not run on a clone of this commit beside the run; it passed 32 of 32 on commit 7905b86 (run 030), whose design and flow are this commit's, and on the landing of commit fe7c570 (1307 s). The other items that the release notes list as not checked stand.
+CI was not run beside the release run. After it, ``.ci/run`` in a fresh clone of commit d5f0486 (fe7c570 with this record and the documents that name the release), with an empty HOME, a bare environment and its default five steps at a time, passed 32 of 32 steps in 1197 s. The other items that the release notes list as not checked stand.

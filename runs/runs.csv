@@ -85,3 +85,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,2026-12-24,fe7c570,rfe_top,signoff,82.6,0,12.6,0,0,71762,release run of release 1.1: SIGNOFF PASS; block power 196.6 mW; drop-in 0 misses on this build
 031,2026-12-24,fe7c570,rfe_top_eco,signoff,42.5,0,12.6,0,0,71762,release run of release 1.1: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; 82 resized; hand-off checksums equal to run 030's
 031,2026-12-24,fe7c570,all levels,release,,,,,,,release 1.1: SIGNOFF PASS at all four with release bars; record equal to run 030; 5945 s; hand-off checksums equal to run 030
+031,2026-12-24,d5f0486,all levels,ci,,,,,,,CI after the release run on a fresh clone (default 5 steps at a time): 32 of 32 passed in 1197 s
