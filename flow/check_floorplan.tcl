@@ -79,9 +79,9 @@ if {$level ne "top"} {
     }
     # Repair and taps may add up to eight points before the tree.
     if {$placed > $utilization + 0.08} {
-        miss [format "placed utilization %.1f%%" [expr {100 * $placed}]]
+        miss [format "placed utilization %.1f%% with spares" [expr {100 * $placed}]]
     } else {
-        seen [format "placed utilization %.1f%%" [expr {100 * $placed}]]
+        seen [format "placed utilization %.1f%% with spares" [expr {100 * $placed}]]
     }
 }
 
@@ -246,6 +246,105 @@ switch $level {
     }
 }
 seen "[llength $srams] SRAMs"
+
+# Spare cells
+# They go in after the tree (cts_shift.tcl), so a placed layout has none
+# yet: CHECK_SPARES=1 holds them on the routed layout, as final-check does.
+if {![info exists ::env(CHECK_SPARES)] || !$::env(CHECK_SPARES)} {
+    puts "spares: not judged on this layout, which is from before the tree"
+} else {
+    # A group is whole while all its cells are in place, FIXED, and its inputs
+    # are on its own tie net. The distance from a cell is Manhattan, from the
+    # cell's centre to the group's.
+    set group_cells [expr {[llength $spare_mix] / 2}]
+    set members {}
+    set spare_area 0.0
+    set logic_cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+            dict lappend members $group $inst
+            set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        } elseif {[$master getType] eq "CORE"} {
+            incr logic_cells
+        }
+    }
+    set centres {}
+    set broken 0
+    dict for {group insts} $members {
+        set whole [expr {[llength $insts] == $group_cells}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $insts {
+            if {[$inst getPlacementStatus] ne "FIRM"} { set whole 0 }
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "spare_${group}_low"} { set whole 0 }
+            }
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + [um [expr {[$box xMin] + [$box xMax]}]] / 2}]
+            set sum_y [expr {$sum_y + [um [expr {[$box yMin] + [$box yMax]}]] / 2}]
+        }
+        if {$whole} {
+            lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+        } else {
+            incr broken
+        }
+    }
+    set spare_count [expr {[dict size $members] * $group_cells}]
+    if {[llength $centres] == 0} {
+        miss "no whole spare group"
+    } else {
+        # At the top the groups stand in the spine only, since the plan keeps
+        # them out of the narrow channels, the keep-out's column and the FIFO pin
+        # channels, so the cells there are reported apart and not held to the
+        # figure.
+        set clear_boxes [spare_keep_clear]
+        set spine_box {}
+        if {$level eq "top"} {
+            set spine_box [list [lindex [box_of [$block findInst u_slice2]] 0] [lindex [box_of [$block findInst u_slice2]] 3] \
+                [lindex [box_of [$block findInst u_slice3]] 2] [lindex [box_of [$block findInst u_slice0]] 1]]
+        }
+        set worst 0.0
+        set worst_cell ""
+        set worst_outside 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+            set box [$inst getBBox]
+            set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set nearest 1e9
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $nearest} { set nearest $distance }
+            }
+            set outside [expr {$spine_box ne "" && ![overlaps [list $x $y $x $y] $spine_box]}]
+            foreach clear $clear_boxes {
+                if {[overlaps [list $x $y $x $y] $clear]} { set outside 1 }
+            }
+            if {$outside} {
+                set worst_outside [expr {max($worst_outside, $nearest)}]
+            } elseif {$nearest > $worst} {
+                set worst $nearest
+                set worst_cell [format "%s at %.1f %.1f" [$inst getName] $x $y]
+            }
+        }
+        set text [format "spares %d groups (%d whole), %d cells (%.2f%% of %d), %.1f um2, farthest cell %.1f um from a whole group (%s), plan %.1f um" \
+            [dict size $members] [llength $centres] $spare_count [expr {100.0 * $spare_count / ($spare_count + $logic_cells)}] \
+            [expr {$spare_count + $logic_cells}] $spare_area $worst $worst_cell $spare_reach]
+        if {$worst > $spare_reach} { miss $text } else { seen $text }
+        if {$spine_box ne "" || $clear_boxes ne ""} {
+            seen [format "farthest cell in the channels and cleared boxes %.1f um from a whole group (not held)" $worst_outside]
+        }
+    }
+    if {$level ne "top"} {
+        seen [format "placed utilization without spares %.1f%%" [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
+    } else {
+        seen [format "spare area %.1f um2 of %.1f um2 of standard cells" $spare_area $cell_area]
+    }
+}
 
 # Scan chains, traced through the netlist from each scan input
 # Repair may put buffers on a chain, so the trace passes repeaters.

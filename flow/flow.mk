@@ -87,7 +87,7 @@ $(call layout_dir,$(1))/.cts.stamp: $(call layout_dir,$(1))/4_place.odb $(SCRIPT
 $(call layout_dir,$(1))/5_1_cts.odb: $(call layout_dir,$(1))/.cts.stamp
 	$$(call session,$(1),cts,5_1_cts)
 
-$(call layout_dir,$(1))/.cts_shift.stamp: $(call layout_dir,$(1))/5_1_cts.odb $(SCRIPTS)/cts_shift.tcl \
+$(call layout_dir,$(1))/.cts_shift.stamp: $(call layout_dir,$(1))/5_1_cts.odb $(SCRIPTS)/cts_shift.tcl $(SCRIPTS)/spares.tcl \
 		constraints/rfe_$(1).shift.sdc $(call level_common,$(1)) FORCE
 	$$(stamp)
 $(call layout_dir,$(1))/5_cts.odb: $(call layout_dir,$(1))/.cts_shift.stamp

@@ -70,6 +70,19 @@ foreach flavour {R L SL} {
     }
 }
 
+# Spare cells (spares.tcl)
+# One group a tile of the pitch, and one more at each control unit. The plan
+# derives the pitch from the wire that a change can afford at the level's
+# slack. The tiles are shorter than they are wide, because the tables fill
+# half the column's width at both ends.
+set spare_pitch {20.0 16.0}
+set spare_margin 4.0
+set spare_sram_margin 4.0
+# largest distance from a cell to a whole group, held by the floorplan check
+set spare_reach 20.0
+set spare_units {u_decode. u_slots. u_status.}
+proc spare_keep_clear {} { return {} }
+
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.72

@@ -26,6 +26,23 @@ source $flow_dir/outline.tcl
 # Core M5 straps, laid by the grid and kept clear by the pins on M5
 set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 
+# Spare cell group
+# A group can build and time any small cone: two-input NAND and NOR,
+# inverters, an AOI and an OAI, AO22 (with an inverter it stands in for a
+# mux, which synthesis may not use), an XOR, buffers of two strengths, a
+# plain flop and its tie cells. The gates are dont_touch and the flop is
+# not, because the tree builder stops at a dont_touch flop.
+set spare_mix {
+    nand2_0 NAND2x1_ASAP7_75t_L   nand2_1 NAND2x1_ASAP7_75t_L
+    nor2_0  NOR2x1_ASAP7_75t_L    nor2_1  NOR2x1_ASAP7_75t_L
+    inv_0   INVx2_ASAP7_75t_L     inv_1   INVx2_ASAP7_75t_L     inv_2 INVx2_ASAP7_75t_L
+    aoi21   AOI21x1_ASAP7_75t_L   oai21   OAI21x1_ASAP7_75t_L   ao22  AO22x1_ASAP7_75t_L
+    xor2    XOR2x1_ASAP7_75t_L
+    buf_0   BUFx2_ASAP7_75t_L     buf_1   BUFx2_ASAP7_75t_L     buf_2 BUFx4_ASAP7_75t_L
+    flop    DFFHQNx1_ASAP7_75t_L
+    tielo   TIELOx1_ASAP7_75t_L   tiehi   TIEHIx1_ASAP7_75t_L
+}
+
 # Options and steps that the place-and-route tool of tools/ may replace
 set tool_cts_options {}
 set abstract_options {-bloat_occupied_layers}

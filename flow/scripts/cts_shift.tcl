@@ -25,6 +25,12 @@ if {$shift_setup_repair} {
 }
 repair_hold
 detailed_placement
+
+# Spare cells
+# They go in once the tree and its repairs are done, so that the tree, the
+# chains and every cell before them stay as the release without spares
+# built them.
+source $flow_dir/scripts/spares.tcl
 check_placement
 
 estimate_parasitics -placement

@@ -69,6 +69,20 @@ foreach flavour {R L SL} {
     }
 }
 
+# Spare cells (spares.tcl)
+# One group a tile of the pitch, and one more at each bank's arbiter and at
+# the drain tracker. The plan derives the pitch from the wire that a change
+# can afford at the level's slack.
+set spare_pitch 20.0
+set spare_margin 4.0
+set spare_sram_margin 4.0
+# largest distance from a cell to a whole group, held by the floorplan check
+set spare_reach 20.0
+set spare_units {}
+foreach bank {0 1 2 3 4 5 6 7} { lappend spare_units "g_bank\[$bank\].u_arbiter." }
+lappend spare_units u_drain.
+proc spare_keep_clear {} { return {} }
+
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.70

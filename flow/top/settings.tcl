@@ -78,6 +78,45 @@ foreach flavour {R L SL} {
     }
 }
 
+# Spare cells (spares.tcl)
+# One group a tile of the pitch in the spine, and one more at the readout
+# sequencer, the record order queue and the FIFO write side. The margin
+# keeps groups out of the 6 um channels, and the boxes below keep them out
+# of the keep-out's column, where the crossbar squeezes past it, and out of
+# the FIFO SRAMs' pin channels, which hold the clk_score port gates.
+set spare_pitch 20.0
+set spare_margin 4.0
+# The bands north and south of the FIFO SRAMs are 8 um tall, room for a
+# group 2 um from the SRAMs.
+set spare_sram_margin 2.0
+# largest distance from a cell to a whole group, held by the floorplan check
+set spare_reach 20.0
+set spare_units {u_spine.u_readout. u_spine.u_order_queue. u_spine.u_fifo.u_write.}
+proc spare_keep_clear {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [expr {[$box xMin] / double($dbu) - 4.0}] 0.0 \
+            [expr {[$box xMax] / double($dbu) + 4.0}] [expr {[[$block getDieArea] yMax] / double($dbu)}]]
+    }
+    set fifos {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} { lappend fifos [$inst getBBox] }
+    }
+    foreach west $fifos {
+        foreach east $fifos {
+            set gap [expr {([$east xMin] - [$west xMax]) / double($dbu)}]
+            if {$gap > 0 && $gap < 20.0 && [$east yMin] == [$west yMin]} {
+                lappend boxes [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu) - 4.0}] \
+                    [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu) + 4.0}]]
+            }
+        }
+    }
+    return $boxes
+}
+
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
