@@ -44,6 +44,25 @@ $(BUILD)/%/synth/1_synth.v: $$(call synth_files,$$*) $$(wildcard constraints/*.s
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040\|FLOW-042" $(@D)/synth.log
 
+# Synthesis of the padding change's patched expander, from the patched copy
+# that eco/padding.mk makes
+PADDING_SYNTH := $(BUILD)/rfe_expander_padding/synth
+$(PADDING_SYNTH)/1_synth.v: $(BUILD)/padding/.src $(wildcard constraints/*.sdc) $(TOOLS_DIR)/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(BUILD)/padding/rfe_expander_padding.json > $(@D)/files.f
+	SYNTH_TOP=rfe_expander \
+	SYNTH_FILES=$(@D)/files.f \
+	SYNTH_SDC=constraints/rfe_expander.func.sdc \
+	SYNTH_OUT=$(@D) \
+	$(GATESYN) --run-record $(@D)/run.json $(TOOLS_DIR)/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042" $(@D)/synth.log
+
+.PHONY: synth-rfe_expander_padding
+synth-rfe_expander_padding: $(PADDING_SYNTH)/1_synth.v
+
 .PHONY: synth $(addprefix synth-,$(LEVELS))
 synth: $(addprefix synth-,$(LEVELS))
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth/1_synth.v
