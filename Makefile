@@ -22,12 +22,14 @@ help:
 	@echo "make bench       the top-level testbench in Verilator"
 	@echo "make xcheck      the four-state reset simulation"
 	@echo "make bank-checks the testbench with checks bound into every bank (drain rule, clock gates, SRAM reads)"
+	@echo "                 and into every other clock gate (the top's register gates, the table and FIFO SRAM port gates)"
 	@echo "make scan-all    scan shift through every chain of every level's routed netlist"
 	@echo "make model       the Murphi models of the update protocol (outside CI)"
 	@echo "make place-all   every level through placement"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints of every level"
 	@echo "make checks      flat timing, ECO port budgets, keep-out wires, routed floorplan, SRAM clocks, IR drop across levels"
-	@echo "make power-groups each level's power by group and by unit, from the whole sign-off runs"
+	@echo "make power-groups each level's power by group and by unit, from the whole sign-off runs of one build"
+	@echo "make power-groups-cases the power check on its cases in tests/cases/power_groups"
 	@echo "make dropin      both revisions' hand-off against an earlier release's (DROPIN_REFERENCE=its build/handoff)"
 	@echo "make eco-gds     the interface ECO revision's top from the routed base top (eco/)"
 	@echo "make eco-checks  flat timing, keep-out wires and IR drop across levels of the ECO revision"
@@ -87,6 +89,7 @@ FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 LISTED := python3 flow/checks/listed.py
 
 include eco/eco.mk
+include eco/padding.mk
 
 # The ECO revision's top is handed off beside the base levels.
 handoff: eco-handoff
@@ -116,9 +119,9 @@ keepout-wires:
 final-check: $(BUILD)/rfe_slice/layout/area.tcl $(BUILD)/rfe_expander/layout/area.tcl
 	mkdir -p $(CHECKS)
 	for level in $(LEVEL_NAMES); do \
-	  LEVEL=$$level CHECK_DEF=$(BUILD)/rfe_$$level/layout/final.def openroad -exit flow/check_floorplan.tcl \
+	  LEVEL=$$level CHECK_SPARES=1 CHECK_DEF=$(BUILD)/rfe_$$level/layout/final.def openroad -exit flow/check_floorplan.tcl \
 	    > $(CHECKS)/final_check_$$level.log 2>&1 || { grep MISS $(CHECKS)/final_check_$$level.log; exit 1; }; \
-	  grep -h 'utilization\|floorplan check' $(CHECKS)/final_check_$$level.log; \
+	  grep -h 'utilization\|spare\|floorplan check' $(CHECKS)/final_check_$$level.log; \
 	  tclsh flow/checks/slvt_share.tcl $(BUILD)/rfe_$$level/layout/final.def 25 || exit 1; \
 	done
 
@@ -140,14 +143,50 @@ ir-sum:
 	cat $(CHECKS)/ir_sum.log
 	$(LISTED) $(CHECKS)/ir_sum.log
 
-# Power of each level by group and by unit, from the whole sign-off runs
+# Power of each level by group and by unit, from the whole sign-off runs. The
+# top counts each partition at the power of that partition's run, which must
+# be of the same build.
+POWER_PARTITIONS := rfe_slice rfe_expander
 .PHONY: power-groups
 power-groups:
 	@failed=0; \
-	for level in rfe_slice rfe_expander rfe_top; do \
-	  python3 flow/checks/power_groups.py $(BUILD)/signoff/$$level/power/instances.tsv || failed=1; \
+	for level in $(POWER_PARTITIONS); do \
+	  python3 flow/checks/power_groups.py $(BUILD)/signoff/$$level/power/instances.tsv \
+	    --report $(BUILD)/signoff/$$level/report.json || failed=1; \
 	  echo; \
 	done; \
+	python3 flow/checks/power_groups.py $(BUILD)/signoff/rfe_top/power/instances.tsv \
+	  --report $(BUILD)/signoff/rfe_top/report.json \
+	  $(foreach level,$(POWER_PARTITIONS),--partition $(level)=$(BUILD)/signoff/$(level)/report.json) || failed=1; \
+	echo; \
+	exit $$failed
+
+# The power check on its cases. A good case must pass, and a bad one must fail
+# on the MISS key that it was written for.
+POWER_CASES := tests/cases/power_groups
+POWER_TOP_CASE := $(POWER_CASES)/top.tsv --config signoff/rfe_top.toml --report $(POWER_CASES)/top_report.json \
+	--partition rfe_expander=$(POWER_CASES)/expander_report.json
+.PHONY: power-groups-cases
+power-groups-cases:
+	@failed=0; \
+	expect() { \
+	  says=$$1; shift; \
+	  output=$$(python3 flow/checks/power_groups.py "$$@"); status=$$?; \
+	  if [ "$$says" = pass ]; then says='power groups: 0 misses'; line=$$(echo "$$output" | tail -n 1); want=0; \
+	  else line=$$(echo "$$output" | grep -m 1 '^MISS'); want=1; fi; \
+	  case "$$line" in \
+	    "$$says"*) matched=1 ;; \
+	    *) matched=0; line="expected $$says, got $${line:-no verdict}" ;; \
+	  esac; \
+	  if [ $$matched = 1 ] && [ $$status -eq $$want ]; then echo "ok: $$1: $$line"; \
+	  else echo "FAIL: $$1: $$line (exit $$status)"; failed=1; fi; \
+	}; \
+	expect pass $(POWER_CASES)/good.tsv --config signoff/rfe_slice.toml; \
+	expect 'MISS power-groups/total:' $(POWER_CASES)/bad_total.tsv --config signoff/rfe_slice.toml; \
+	expect 'MISS power-groups/inputs:' $(POWER_CASES)/bad_line.tsv --config signoff/rfe_slice.toml; \
+	expect 'MISS power-groups/inputs:' $(POWER_CASES)/bad_column.tsv --config signoff/rfe_slice.toml; \
+	expect pass $(POWER_TOP_CASE) --partition rfe_slice=$(POWER_CASES)/slice_report.json; \
+	expect 'MISS power-groups/build:' $(POWER_TOP_CASE) --partition rfe_slice=$(POWER_CASES)/slice_other_build.json; \
 	exit $$failed
 
 # Both revisions' hand-off against an earlier release's, which is built from
@@ -200,7 +239,7 @@ TEST_LAYOUT_STEPS := check-all slvt-all early-all scan-all keepout-wires final-c
 	$(addprefix timing-,rfe_slice rfe_expander rfe_top) $(addprefix equiv-final-,slice expander top) \
 	$(addprefix flat-,$(FLAT_RUNS))
 TEST_ECO_STEPS := timing-rfe_top_eco equiv-final-eco eco-keepout handoff $(addprefix eco-flat-,$(FLAT_RUNS))
-TEST_STEPS := layout $(addprefix function-,$(FUNCTION_LEVELS)) xcheck bank-checks eco-gds $(TEST_LAYOUT_STEPS) $(TEST_ECO_STEPS)
+TEST_STEPS := layout $(addprefix function-,$(FUNCTION_LEVELS)) xcheck bank-checks power-groups-cases eco-gds $(TEST_LAYOUT_STEPS) $(TEST_ECO_STEPS)
 
 $(addprefix $(TEST)/,$(addsuffix .verdict,eco-gds $(TEST_LAYOUT_STEPS))): $(TEST)/layout.verdict
 $(addprefix $(TEST)/,$(addsuffix .verdict,$(TEST_ECO_STEPS))): $(TEST)/eco-gds.verdict

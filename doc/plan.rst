@@ -493,14 +493,18 @@ The sign-off command judges each level on its own. Our own scripts measure the r
      - ``bank-checks``
      - no increment of a drained slot left in a bank, no gated clock edge after an idle cycle, no SRAM read without an operation at R, no SRAM clock edge on a port that is not enabled
      - ``bank_drain_early``, ``bank_gate_held_open``, ``bank_read_always``, ``bank_read_clock_held_open`` (slice)
+   * - stop and run of every other clock gate (the top's register gates, the table and FIFO SRAM port gates), in every testbench run (tb/rfe_gate_checks.sv)
+     - ``bank-checks``
+     - no gated clock edge in an idle cycle, an edge in every used one, and a check on every gate
+     - ``fifo_beat_gate_held_open`` (top), ``table_gate_test_enable_held`` (expander)
    * - every SRAM clock pin driven by its own port gate, alone on the gate's output, on each routed level (flow/checks/sram_clocks.py)
      - ``sram-clocks``
      - no miss
      - ``sram_read_clock_on_tree`` (slice), a bank SRAM's read clock hung back on the bank's tree
    * - power of each level by cell group and unit, from sign-off's per-instance list (flow/checks/power_groups.py)
      - ``power-groups``
-     - the groups add up to the list's total within 0.1 mW
-     - the cases in tests/cases/power_groups
+     - the groups add up to the list's total within 0.1 mW, and every partition's report is of the top's build
+     - the cases in tests/cases/power_groups (``power-groups-cases``)
    * - a revision's hand-off against an earlier release's: abstracts, constraints, and the Liberty views' port timing and clock tree paths (flow/checks/dropin_compare.py)
      - ``dropin``
      - abstracts and constraints equal, every timing table within 20 ps
@@ -511,7 +515,7 @@ RTL freeze
 
 Release 1.0's RTL was frozen at commit 5d00ec6. Release 1.1 reopened it for power, with the reasons given in the Power section and in each commit message: the SRAM port gates and the top's register gates (commit acd395e), the removal of the expander's and the output stage's register gates, which moved port timing (commit 57e7ce9), and ``hit_ready``'s register written as the kit's cell with an asynchronous clear, after the top's gate-level simulation failed from one random start (run 028) and a gate that held ``hit_ready`` low by the reset's level broke the drop-in comparison (commit 0a1b23e, run 030). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message, and the bench's coverage (90% of lines and branches) is checked in CI together with the mutants.
 
-Sign-off's bench may not reach inside the design, and its mutants check flattens each level, so the testbench's bank checks (``make bank-checks``) run outside it. They test the drain rule, the bank clock gates and the SRAM reads inside every bank (tests/cases/README.rst, Bank checks). Of the mutants that survived run 020, slice mutants 0, 5, 8, 96 and 97 and top mutants 24 and 111 each fail a bank check when applied by hand to a copy of the RTL. The other survivors (expander 25, slice 22 and 105, top 10 and 93) need states that the design never reaches, or a start state other than all ones, as tests/cases/README.rst, Mutants, explains.
+Sign-off's bench may not reach inside the design, and its mutants check flattens each level, so the testbench's bank checks (``make bank-checks``) run outside it. They test the drain rule, the bank clock gates and the SRAM reads inside every bank, and the stop and run of every other clock gate (tests/cases/README.rst, Bank checks). Of the mutants that survived run 020, slice mutants 0, 5, 8, 96 and 97 and top mutants 24 and 111 each fail a bank check when applied by hand to a copy of the RTL. The other survivors (expander 25, slice 22 and 105, top 10 and 93) need states that the design never reaches, or a start state other than all ones, as tests/cases/README.rst, Mutants, explains.
 
 Late change
 -----------

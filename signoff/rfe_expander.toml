@@ -80,3 +80,13 @@ build = "perl -pi -e 's/(cell_area\\) )([\\d.]+)/$1.($2*1.1)/e' build/rfe_expand
 command = "make expander-check-now"
 says = "MISS: planned utilization"
 needs = ["build/rfe_expander/layout/area.tcl", "build/rfe_expander/layout/4_place.def"]
+
+# The gate checks must catch expander mutant 4: table 0's port gate with its
+# test enable held at 1. The copy goes to build/faults/NAME, as for the
+# slice's bank check faults.
+[[fault]]
+name = "table_gate_test_enable_held"
+build = '''mkdir -p build/faults/table_gate_test_enable_held && cp rtl/expander/rfe_expander_table.sv build/faults/table_gate_test_enable_held/ && sed -i "0,/[.]scan_en    (scan_en),/s//.scan_en    (1'b1),/" build/faults/table_gate_test_enable_held/rfe_expander_table.sv'''
+command = "make bank-checks BANK_CHECKS_RTL_DIR=build/faults/table_gate_test_enable_held"
+says = "u_table.u_table0.u_gate cycle"
+needs = ["rtl/expander/rfe_expander_table.sv"]

@@ -106,3 +106,12 @@ name = "ir_sum_over"
 build = "sed -i 's/\"0.9 %/\"1.2 %/' tests/cases/ir_sum/top.json"
 command = "python3 flow/checks/ir_sum.py tests/cases/ir_sum/top.json tests/cases/ir_sum/slice.json"
 says = "MISS ir-sum/VDD"
+
+# The gate checks must catch top mutant 94: the FIFO write data gate held open.
+# The copy goes to build/faults/NAME, as for the slice's bank check faults.
+[[fault]]
+name = "fifo_beat_gate_held_open"
+build = '''mkdir -p build/faults/fifo_beat_gate_held_open && cp rtl/top/rfe_fifo_write.sv build/faults/fifo_beat_gate_held_open/ && sed -i "s/(beat_valid || [!]reset_n)/(beat_valid || 1'b1)/" build/faults/fifo_beat_gate_held_open/rfe_fifo_write.sv'''
+command = "make bank-checks BANK_CHECKS_RTL_DIR=build/faults/fifo_beat_gate_held_open"
+says = "u_beat_gate cycle"
+needs = ["rtl/top/rfe_fifo_write.sv"]

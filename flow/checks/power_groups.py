@@ -1,6 +1,7 @@
 """Power of one level's sign-off power list, by group and by unit.
 
 usage: python3 flow/checks/power_groups.py INSTANCES_TSV [--config signoff/NAME.toml]
+           [--report REPORT_JSON] [--partition CELL=REPORT_JSON ...]
 """
 
 import argparse
@@ -45,7 +46,9 @@ SPLIT_UNITS = {"u_spine"}
 
 
 class Failure(Exception):
-    pass
+    def __init__(self, text, key="inputs"):
+        super().__init__(text)
+        self.key = key
 
 
 def stated_macro_power(config_path):
@@ -113,24 +116,61 @@ def unit_of(instance):
     return ".".join(scopes[:depth])
 
 
-def partition_power(level_folder, cell):
-    """mW of a partition's own sign-off run, from its report beside this level's."""
-    report_path = level_folder.parent / cell / "report.json"
+def read_report(path):
     try:
-        with open(report_path) as report_file:
-            milliwatts = json.load(report_file)["figures"]["power_mw"]
-    except (OSError, KeyError, TypeError, ValueError) as error:
-        raise Failure(f"{cell} is no standard cell and has no power.macro_mw, and {report_path} gives no power_mw ({error})")
+        with open(path) as report_file:
+            report = json.load(report_file)
+    except (OSError, ValueError) as error:
+        raise Failure(f"{path}: {error}")
+    if not isinstance(report, dict):
+        raise Failure(f"{path}: not a sign-off report")
+    return report
+
+
+def report_inputs(report, path):
+    """{file: hash} of the files that the run read."""
+    inputs = report.get("inputs")
+    if not isinstance(inputs, dict) or not inputs:
+        raise Failure(f"{path} lists no inputs, so its build cannot be told")
+    return inputs
+
+
+def partition_power(cell, partition_reports, level_report, level_report_path):
+    """mW of a partition's own sign-off run, from its report of the same build as this level's."""
+    if cell not in partition_reports:
+        raise Failure(f"{cell} is no standard cell and has no power.macro_mw, and no --partition {cell}=REPORT_JSON names its report")
+    report_path = partition_reports[cell]
+    report = read_report(report_path)
+
+    # Both runs record the hash of every file that they read, the partition's
+    # GDS among them. One build gives both runs the same copy of every file.
+    own = report_inputs(report, report_path)
+    level = report_inputs(level_report, level_report_path)
+    shared = sorted(set(own) & set(level))
+    layouts = [name for name in shared if name.endswith(".gds")]
+    if not layouts:
+        raise Failure(f"{report_path} and {level_report_path} list no GDS in common, so {cell}'s report cannot be tied to this build", "build")
+    differing = sorted((name for name in shared if own[name] != level[name]), key=lambda name: not name.endswith(".gds"))
+    if differing:
+        name = differing[0]
+        raise Failure(f"{report_path} was run on {name} {str(own[name])[:12]} and {level_report_path} on {str(level[name])[:12]}"
+                      f" ({len(differing)} of {len(shared)} shared inputs differ), so {cell}'s report is of another build", "build")
+
+    try:
+        milliwatts = report["figures"]["power_mw"]
+    except (KeyError, TypeError) as error:
+        raise Failure(f"{report_path} gives no power_mw for {cell} ({error})")
     if not isinstance(milliwatts, (int, float)) or milliwatts <= 0:
         raise Failure(f"{report_path} gives power_mw {milliwatts!r} for {cell}")
-    return float(milliwatts)
+    return float(milliwatts), layouts
 
 
-def groups_of(rows, stated, level_folder):
-    """{unit: {group: mW}}, the clock gates' mW and {partition cell: mW of its own run}."""
+def groups_of(rows, stated, partition_reports, level_report, level_report_path):
+    """{unit: {group: mW}}, the clock gates' mW, {partition cell: mW of its own run} and the files that tie each partition."""
     table = defaultdict(lambda: defaultdict(float))
     gates = 0.0
     partitions = {}
+    ties = {}
     for instance, cell, internal, switching, leakage, _ in rows:
         unit = table[unit_of(instance) if STANDARD_CELL.fullmatch(cell) or cell in stated else instance]
         milliwatts = (internal + switching + leakage) * 1e3
@@ -141,7 +181,9 @@ def groups_of(rows, stated, level_folder):
             unit["sram_stated"] += stated[cell]
         elif not STANDARD_CELL.fullmatch(cell):
             if cell not in partitions:
-                partitions[cell] = partition_power(level_folder, cell)
+                if level_report is None:
+                    raise Failure(f"{cell} is a partition, and {level_report_path}, which must tie it to this build, cannot be read")
+                partitions[cell], ties[cell] = partition_power(cell, partition_reports, level_report, level_report_path)
             unit["partitions"] += milliwatts + partitions[cell]
         elif FLOP.fullmatch(cell):
             unit["flops"] += milliwatts
@@ -154,17 +196,19 @@ def groups_of(rows, stated, level_folder):
     missing = sorted(set(stated) - {row[1] for row in rows})
     if missing:
         raise Failure(f"power.macro_mw names {', '.join(missing)}, which the list does not hold")
-    return table, gates, partitions
+    unused = sorted(set(partition_reports) - set(partitions))
+    if unused:
+        raise Failure(f"--partition names {', '.join(unused)}, which the list does not hold")
+    return table, gates, partitions, ties
 
 
-def report_figures(level_folder):
+def report_figures(level_report):
     """The level's sign-off power figures in mW, where its report holds them."""
     try:
-        with open(level_folder / "report.json") as report_file:
-            figures = json.load(report_file)["figures"]
+        figures = level_report["figures"]
         return {name: float(figures[name]) for name in ("power_mw", "sequential_power_mw", "clock_power_mw",
                                                         "combinational_power_mw", "macro_power_mw")}
-    except (OSError, KeyError, TypeError, ValueError):
+    except (KeyError, TypeError, ValueError):
         return None
 
 
@@ -176,17 +220,31 @@ def main(arguments):
     parser = argparse.ArgumentParser(description="Power of a sign-off power list by group and by unit.")
     parser.add_argument("instances")
     parser.add_argument("--config", help="sign-off configuration (default: signoff/NAME.toml, NAME from the list's folder)")
+    parser.add_argument("--report", help="the level's sign-off report (default: report.json of the list's run)")
+    parser.add_argument("--partition", action="append", default=[], metavar="CELL=REPORT_JSON",
+                        help="a partition's sign-off report of the same build, once for each partition in the list")
     options = parser.parse_args(arguments)
 
     list_path = Path(options.instances)
     level_folder = list_path.parent.parent
     config_path = options.config or f"signoff/{level_folder.name}.toml"
+    level_report_path = Path(options.report) if options.report else level_folder / "report.json"
     try:
+        partition_reports = {}
+        for entry in options.partition:
+            cell, _, path = entry.partition("=")
+            if not cell or not path or cell in partition_reports:
+                raise Failure(f"--partition {entry}: give each partition once, as CELL=REPORT_JSON")
+            partition_reports[cell] = Path(path)
+        try:
+            level_report = read_report(level_report_path)
+        except Failure:
+            level_report = None
         stated = stated_macro_power(config_path)
         rows = read_list(list_path)
-        table, gates, partitions = groups_of(rows, stated, level_folder)
+        table, gates, partitions, ties = groups_of(rows, stated, partition_reports, level_report, level_report_path)
     except Failure as error:
-        print(f"MISS power-groups/inputs: {error}")
+        print(f"MISS power-groups/{error.key}: {error}")
         print("power groups: 1 misses")
         return 1
 
@@ -225,12 +283,14 @@ def main(arguments):
         misses += 1
     else:
         print(f"ok: {text}")
+    for cell, layouts in sorted(ties.items()):
+        print(f"ok: {partition_reports[cell]} is of the build of {level_report_path} ({', '.join(layouts)})")
 
     # The level's own report, where there is one, must give the same flops,
     # clock network and logic, which shows that the names above found them.
-    figures = report_figures(level_folder)
+    figures = None if level_report is None else report_figures(level_report)
     if figures is None:
-        print(f"not compared: {level_folder / 'report.json'} holds no power figures")
+        print(f"not compared: {level_report_path} holds no power figures")
     else:
         compared = [
             ("sequential_power_mw", totals["flops"], "flip-flops"),
