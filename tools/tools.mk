@@ -89,3 +89,20 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth/1_synth.v
 	cd $$(realpath $(or $(EQ_OUT),$(BUILD)/$*/eqcheck)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -n 30 eqcheck.log; exit 1; }
 	tail -n 3 $(or $(EQ_OUT),$(BUILD)/$*/eqcheck)/eqcheck.log
+
+# Equivalence of the padding expander's routed netlist with the patched RTL
+.PHONY: equiv-final-padding
+equiv-final-padding: $(PADDING_SYNTH)/1_synth.v
+	$(TCLSH) $(TOOLS_DIR)/eqcheck_job.tcl \
+	  -top rfe_expander \
+	  -files $(PADDING_SYNTH)/files.f \
+	  -netlist $(BUILD)/rfe_expander_padding/layout/final.v \
+	  -stages $(PADDING_SYNTH)/stages \
+	  -clocks "$(rfe_expander_CLOCKS)" \
+	  -blackboxes "" \
+	  -parameters "" \
+	  -threads $(EQ_THREADS) \
+	  -out $(BUILD)/rfe_expander_padding/eqcheck
+	cd $$(realpath $(BUILD)/rfe_expander_padding/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -n 30 eqcheck.log; exit 1; }
+	tail -n 3 $(BUILD)/rfe_expander_padding/eqcheck/eqcheck.log
