@@ -83,3 +83,97 @@ $(PADDING_LAYOUT)/rfe_expander_%.lib: $(PADDING_LAYOUT)/.views.stamp
 padding: $(PADDING_LAYOUT)/7_final.odb
 padding-gds: $(PADDING_LAYOUT)/final.gds
 padding-views: $(addprefix $(PADDING_LAYOUT)/rfe_expander,.lef _slow.lib _fast.lib _typical.lib)
+
+# Both tops with the padding expander
+# Each top's routed layout stays as it is. Only its GDS is merged anew, with
+# the padding expander's GDS and abstract in place of the base expander's.
+# $(1) configuration, $(2) the top's layout folder
+define padding_top_rules
+$(BUILD)/$(1)/layout/.gds.stamp: $(2)/final.def $(2)/final_layouts.txt $(PADDING_LAYOUT)/final.gds \
+		$(PADDING_LAYOUT)/rfe_expander.lef $(call layout_dir,slice)/final.gds $(SCRIPTS)/gds.py FORCE
+	$$(stamp)
+$(BUILD)/$(1)/layout/final.gds: $(BUILD)/$(1)/layout/.gds.stamp
+	sed 's#/build/rfe_expander/layout/#/build/rfe_expander_padding/layout/#g' $(2)/final_layouts.txt \
+	  > $$(@D)/final_layouts.txt
+	grep -q rfe_expander_padding $$(@D)/final_layouts.txt
+	$(KLAYOUT) -zz -r $(SCRIPTS)/gds.py -rd def=$(2)/final.def -rd layouts=$$(@D)/final_layouts.txt \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd empty='fake(ram|regfile)_.*' -rd out=$$@ \
+	  > $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
+endef
+$(eval $(call padding_top_rules,rfe_top_padding,$(call layout_dir,top)))
+$(eval $(call padding_top_rules,rfe_top_eco_padding,$(ECO_LAYOUT)))
+
+.PHONY: padding-tops
+padding-tops: $(BUILD)/rfe_top_padding/layout/final.gds $(BUILD)/rfe_top_eco_padding/layout/final.gds
+
+# Hand-off sets with padding: each revision's tops and slices, and the padding
+# expander. The tops' GDS are the merged ones above.
+HANDOFF_REVISIONS += base-padding eco-padding
+padding_expander_files = $(PADDING_LAYOUT)/final.gds $(PADDING_LAYOUT)/final.v $(PADDING_LAYOUT)/final.spef \
+	$(addprefix $(PADDING_LAYOUT)/rfe_expander,.lef _slow.lib _fast.lib _typical.lib)
+# $(1) set, $(2) revision it takes the top and slices from, $(3) the merged top GDS
+define padding_handoff
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp -r $(HANDOFF)/$(2)/rfe_top $(HANDOFF)/$(2)/rfe_slice $(HANDOFF)/$(1)/
+	cp $(3) $(HANDOFF)/$(1)/rfe_top/rfe_top.gds
+	$(call copy_views,$(PADDING_LAYOUT),expander,$(1))
+	cp $(filter constraints/%,$(call handoff_files,expander)) $(HANDOFF)/$(1)/rfe_expander/constraints/
+endef
+.PHONY: padding-handoff
+padding-handoff: $(padding_expander_files) $(BUILD)/rfe_top_padding/layout/final.gds \
+		$(BUILD)/rfe_top_eco_padding/layout/final.gds top-handoff eco-handoff
+	$(call padding_handoff,base-padding,base,$(BUILD)/rfe_top_padding/layout/final.gds)
+	$(call padding_handoff,eco-padding,eco,$(BUILD)/rfe_top_eco_padding/layout/final.gds)
+handoff: padding-handoff
+
+# The padding sets against the base layers' own sets of this build
+.PHONY: padding-dropin
+padding-dropin:
+	mkdir -p $(CHECKS)
+	@failed=0; \
+	for revision in base eco; do \
+	  python3 flow/checks/dropin_compare.py $(HANDOFF)/$$revision $(HANDOFF)/$$revision-padding \
+	    > $(CHECKS)/dropin_$$revision-padding.log 2>&1; \
+	  grep -h '^MISS' $(CHECKS)/dropin_$$revision-padding.log | head -n 20; \
+	  echo "$$revision-padding: $$(tail -n 1 $(CHECKS)/dropin_$$revision-padding.log)"; \
+	  $(LISTED) $(CHECKS)/dropin_$$revision-padding.log || failed=1; \
+	done; \
+	exit $$failed
+
+# Sign-off's timing group and whole runs of the padding configurations
+PADDING_NAMES := rfe_expander_padding rfe_top_padding rfe_top_eco_padding
+.PHONY: $(addprefix timing-,$(PADDING_NAMES))
+$(addprefix timing-,$(PADDING_NAMES)): timing-%:
+	signoff run signoff/$*.toml --only timing -j $(TIMING_JOBS) --out $(BUILD)/signoff-timing/$*
+.PHONY: padding-signoff
+padding-signoff:
+	signoff run signoff/rfe_expander_padding.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_expander_padding
+	signoff run signoff/rfe_top_padding.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_top_padding
+	signoff run signoff/rfe_top_eco_padding.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_top_eco_padding
+
+# The project's checks of the padding sets: flat timing of both tops with the
+# padding expander, scan shift through its chains, and the IR sum
+.PHONY: padding-checks padding-flat padding-scan padding-ir-sum
+PADDING_FLAT_RUNS := $(foreach set,base eco,$(addprefix $(set)-,$(FLAT_RUNS)))
+padding-flat: $(addprefix padding-flat-,$(PADDING_FLAT_RUNS))
+$(addprefix padding-flat-,$(PADDING_FLAT_RUNS)): padding-flat-%: $(PADDING_LAYOUT)/final.spef
+	mkdir -p $(CHECKS)
+	set -- $(subst -, ,$*); \
+	env LEVEL=top THREADS=4 FLAT_MODE=$$2 FLAT_CORNER=$$3 FLAT_REVISION=$$1_padding FLAT_EXPANDER_DIR=$(PADDING_LAYOUT) \
+	  $$(if [ $$1 = eco ]; then echo FLAT_TOP_DIR=$(ECO_LAYOUT) FLAT_SDC_FUNC=$(ECO_SDC); fi) \
+	  $(PNR) -exit flow/checks/flat_timing.tcl > $(CHECKS)/flat-$*-padding.log 2>&1 || true
+	grep -h '^MISS\|^ok:\|misses$$' $(CHECKS)/flat-$*-padding.log
+	$(LISTED) $(CHECKS)/flat-$*-padding.log
+padding-scan: $(PADDING_LAYOUT)/final.v
+	$(MAKE) --no-print-directory scan-expander SCAN_BUILD=$(BUILD)/scan-padding SCAN_LAYOUT_expander=$(PADDING_LAYOUT)
+padding-ir-sum:
+	mkdir -p $(CHECKS)
+	@failed=0; \
+	for top in rfe_top_padding rfe_top_eco_padding; do \
+	  python3 flow/checks/ir_sum.py $(BUILD)/signoff/$$top/report.json $(BUILD)/signoff/rfe_slice/report.json \
+	    $(BUILD)/signoff/rfe_expander_padding/report.json > $(CHECKS)/ir_sum_$$top.log 2>&1; \
+	  cat $(CHECKS)/ir_sum_$$top.log; \
+	  $(LISTED) $(CHECKS)/ir_sum_$$top.log || failed=1; \
+	done; \
+	exit $$failed
+padding-checks: padding-flat padding-scan padding-ir-sum padding-dropin

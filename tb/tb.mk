@@ -107,12 +107,16 @@ scan-all:
 # the kit's RVT model, which has the same function. The copy is rewritten only
 # when it changes, so that an unchanged layout needs no new compile; make never
 # asks for the layout itself, because that would start the flow.
+# SCAN_LAYOUT_expander names another routed expander, such as the padding
+# change's.
+SCAN_LAYOUT_expander ?= $(BUILD)/rfe_expander/layout
+scan_layout = $(or $(SCAN_LAYOUT_$(1)),$(BUILD)/rfe_$(1)/layout)
 $(SCAN_BUILD)/netlist/rfe_%.v: scan-netlist-refresh
-	@test -f $(BUILD)/rfe_$*/layout/final.v \
-	  || { echo "scan shift: no routed netlist $(BUILD)/rfe_$*/layout/final.v"; exit 1; }
+	@test -f $(call scan_layout,$*)/final.v \
+	  || { echo "scan shift: no routed netlist $(call scan_layout,$*)/final.v"; exit 1; }
 	@mkdir -p $(@D)
 	@sed -E '/^ (FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/d; s/^ ([A-Za-z0-9]+)_ASAP7_75t_(L|SL) / \1_ASAP7_75t_R /' \
-	  $(BUILD)/rfe_$*/layout/final.v > $@.new
+	  $(call scan_layout,$*)/final.v > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(1) level, $(2) its define

@@ -15,6 +15,7 @@ set tag [dict get {slow SS fast FF} $corner]
 set report_dir $root/build/checks
 file mkdir $report_dir
 set revision [expr {[info exists ::env(FLAT_TOP_DIR)] ? "_eco" : ""}]
+if {[info exists ::env(FLAT_REVISION)]} { set revision _$::env(FLAT_REVISION) }
 set report [open $report_dir/flat${revision}_${mode}_$tag.txt w]
 set misses 0
 proc note {text} {
@@ -33,11 +34,15 @@ set block_views {}
 set macro_masters {fakeregfile_128x64 fakeram_256x128}
 read_libraries $corner
 set levels {rfe_top rfe_slice rfe_expander}
-# The ECO revision's top may stand in for the base's (FLAT_TOP_DIR).
+# The ECO revision's top may stand in for the base's (FLAT_TOP_DIR), and the
+# padding change's expander for the base's (FLAT_EXPANDER_DIR).
 set layout_dir [dict create rfe_top $root/build/rfe_top/layout rfe_slice $root/build/rfe_slice/layout \
                     rfe_expander $root/build/rfe_expander/layout]
 if {[info exists ::env(FLAT_TOP_DIR)]} {
     dict set layout_dir rfe_top [file normalize $::env(FLAT_TOP_DIR)]
+}
+if {[info exists ::env(FLAT_EXPANDER_DIR)]} {
+    dict set layout_dir rfe_expander [file normalize $::env(FLAT_EXPANDER_DIR)]
 }
 foreach design_name $levels {
     set dir [dict get $layout_dir $design_name]
