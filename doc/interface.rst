@@ -123,6 +123,8 @@ Bits [127:126] of ``hit_data`` give the kind of the word.
      - reserved
      - one word, returns a status record with the error bit set
 
+In the padding revisions a word of kind 3 is a padding word instead, which returns nothing (see Padding revisions below).
+
 A hit carries these fields. Bits [125:64] are ignored.
 
 .. list-table::
@@ -272,6 +274,35 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 Two resets that overlap must overlap by at least the minimum length. A shorter overlap is neither a reset alone nor both together, and is not allowed.
 
 A record that has started on the port is never cut by a core reset. A record whose last beat is written into the FIFO within a few cycles of a score reset may be either dropped or sent whole. Every record that leaves the port is whole and equal to the one the input words give.
+
+Padding revisions
+-----------------
+
+The padding revisions are the configurations ``rfe_expander_padding``, ``rfe_top_padding`` and ``rfe_top_eco_padding``. They serve the revised posting decompressor, which sends its words in bursts of fixed length and fills the unused places of a burst with words of kind 3. The base revisions keep the reserved kind of Input words.
+
+In the padding revisions a word of kind 3 is a padding word. It is taken by the usual valid/ready rules and then dropped. It returns no status record, moves no counter and changes no slot, table, distance state or histogram, and its bits [125:0] are not read. The status record keeps its error bit [2], which always reads 0, and bits [127:96] count the configuration packets of kinds 1 and 2 only. Everything else is as in the base revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Padding word against
+     - Outcome
+   * - other padding words, back to back or between any other words
+     - Each is taken and dropped, and the words around it are handled as if it were not there. An idle block takes a burst of padding words at one word a cycle.
+   * - a table write header just before it
+     - It is the packet's row data, as every word after a header is. The row takes all 128 bits, so the kind bits land on bits [31:30] of the last lane record of the row (lane 3 or lane 7). That lane is valid, and its bit 30 is not read. The packet returns its status record of kind 1 as usual.
+   * - hits of an open document
+     - The document's first flags and distance state are those that its hits alone give. A padding word whose low bits look like a hit of the document, or like its last hit, opens, closes and counts nothing.
+   * - every slot busy
+     - A padding word takes no slot, so it is taken while 16 documents are open, as a hit of an open document is.
+   * - status records held up by a low ``feat_ready``
+     - A padding word needs no room for a record. It is taken wherever a hit in its place would be taken.
+   * - a status request or table write that waits for room for its record, or a first hit that waits for a slot
+     - Padding words behind it may be taken at once or only once it moves on. Either order is allowed, since a padding word changes nothing.
+   * - the first cycle after a core reset
+     - A padding word that waited through the reset is taken in the first cycle with ``hit_ready`` high and dropped. A status request after it reads every counter as 0. A header taken before the reset is dropped with it, so the padding word is not taken as its row data.
+   * - the first cycle after a score reset alone
+     - The hit stream does not stop, and a padding word is taken and dropped in the first ``clk_core`` cycle after ``rst_score_n`` rises as in any other. No record comes from it.
 
 Test
 ----
