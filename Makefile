@@ -33,7 +33,9 @@ help:
 	@echo "make dropin      both revisions' hand-off against an earlier release's (DROPIN_REFERENCE=its build/handoff)"
 	@echo "make eco-gds     the interface ECO revision's top from the routed base top (eco/)"
 	@echo "make eco-checks  flat timing, keep-out wires and IR drop across levels of the ECO revision"
-	@echo "make signoff     every level and the ECO rebuilt, the whole sign-off at each, and the checks"
+	@echo "make padding-tops the padding change in metal on the routed expander, and both tops with it (eco/)"
+	@echo "make padding-checks flat timing, scan shift, IR sum and drop-in comparison of the padding sets"
+	@echo "make signoff     every level, the ECO and the padding change rebuilt, the whole sign-off at each, and the checks"
 
 # sign-off's function checks, one output folder a level, coverage from RTL freeze on
 FUNCTION_LEVELS := rfe_slice rfe_expander rfe_top
@@ -212,15 +214,17 @@ dropin:
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff signoff-levels
 signoff:
-	rm -rf $(BUILD)/rfe_slice $(BUILD)/rfe_expander $(BUILD)/rfe_top $(BUILD)/rfe_top_eco $(BUILD)/signoff
+	rm -rf $(BUILD)/rfe_slice $(BUILD)/rfe_expander $(BUILD)/rfe_top $(BUILD)/rfe_top_eco $(BUILD)/signoff \
+	  $(BUILD)/padding $(BUILD)/rfe_expander_padding $(BUILD)/rfe_top_padding $(BUILD)/rfe_top_eco_padding
 	$(MAKE) layout
 	$(MAKE) eco-gds
 	$(MAKE) handoff
 	$(MAKE) signoff-levels
-	$(MAKE) checks eco-checks
+	$(MAKE) padding-signoff
+	$(MAKE) checks eco-checks padding-checks
 	$(MAKE) scan-all
 	$(MAKE) bank-checks
-	$(MAKE) power-groups
+	$(MAKE) power-groups padding-power-groups
 
 signoff-levels:
 	signoff run signoff/rfe_slice.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_slice
@@ -239,10 +243,18 @@ TEST_LAYOUT_STEPS := check-all slvt-all early-all scan-all keepout-wires final-c
 	$(addprefix timing-,rfe_slice rfe_expander rfe_top) $(addprefix equiv-final-,slice expander top) \
 	$(addprefix flat-,$(FLAT_RUNS))
 TEST_ECO_STEPS := timing-rfe_top_eco equiv-final-eco eco-keepout handoff $(addprefix eco-flat-,$(FLAT_RUNS))
-TEST_STEPS := layout $(addprefix function-,$(FUNCTION_LEVELS)) xcheck bank-checks power-groups-cases eco-gds $(TEST_LAYOUT_STEPS) $(TEST_ECO_STEPS)
+# The padding steps wait for both revisions' layouts, and the hand-off, which
+# holds the padding sets, waits for the padding build.
+TEST_PADDING_STEPS := $(addprefix timing-,$(PADDING_NAMES)) equiv-final-padding padding-flat padding-scan
+TEST_STEPS := layout $(addprefix function-,$(FUNCTION_LEVELS) $(PADDING_FUNCTION_LEVELS)) xcheck bank-checks \
+	power-groups-cases padding-src eco-gds padding-tops $(TEST_LAYOUT_STEPS) $(TEST_ECO_STEPS) $(TEST_PADDING_STEPS) padding-dropin
 
 $(addprefix $(TEST)/,$(addsuffix .verdict,eco-gds $(TEST_LAYOUT_STEPS))): $(TEST)/layout.verdict
-$(addprefix $(TEST)/,$(addsuffix .verdict,$(TEST_ECO_STEPS))): $(TEST)/eco-gds.verdict
+$(addprefix $(TEST)/,$(addsuffix .verdict,$(TEST_ECO_STEPS) padding-tops)): $(TEST)/eco-gds.verdict
+$(addprefix $(TEST)/,$(addsuffix .verdict,$(TEST_PADDING_STEPS) handoff)): $(TEST)/padding-tops.verdict
+$(TEST)/padding-dropin.verdict: $(TEST)/handoff.verdict
+$(addprefix $(TEST)/,$(addsuffix .verdict,$(addprefix function-,$(PADDING_FUNCTION_LEVELS)) padding-tops)): \
+	$(TEST)/padding-src.verdict
 
 $(TEST)/%.verdict:
 	@start=$$(date +%s); \

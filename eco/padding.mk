@@ -177,3 +177,22 @@ padding-ir-sum:
 	done; \
 	exit $$failed
 padding-checks: padding-flat padding-scan padding-ir-sum padding-dropin
+
+# Sign-off's function checks on the patched copy: the padding expander, and
+# the top with it (the ECO revision's top has the same RTL)
+PADDING_FUNCTION_LEVELS := rfe_expander_padding rfe_top_padding
+.PHONY: $(addprefix function-,$(PADDING_FUNCTION_LEVELS))
+$(addprefix function-,$(PADDING_FUNCTION_LEVELS)): function-%: $(PADDING)/.src
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff-function/$*
+
+# Power by group of the padding expander and of the base top with it
+.PHONY: padding-power-groups
+padding-power-groups:
+	@failed=0; \
+	python3 flow/checks/power_groups.py $(BUILD)/signoff/rfe_expander_padding/power/instances.tsv \
+	  --report $(BUILD)/signoff/rfe_expander_padding/report.json || failed=1; \
+	echo; \
+	python3 flow/checks/power_groups.py $(BUILD)/signoff/rfe_top_padding/power/instances.tsv \
+	  --report $(BUILD)/signoff/rfe_top_padding/report.json --partition rfe_slice=$(BUILD)/signoff/rfe_slice/report.json \
+	  --partition rfe_expander=$(BUILD)/signoff/rfe_expander_padding/report.json || failed=1; \
+	exit $$failed
