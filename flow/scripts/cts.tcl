@@ -23,7 +23,8 @@ foreach master $macro_masters {
         }
         set gate [$driver getInst]
         set clock_input [$gate findITerm CLK]
-        lappend port_gates [list $gate $iterm [[$clock_input getNet] getName]]
+        set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+        lappend port_gates [list $gate $iterm [[$clock_input getNet] getName] $clock]
         $clock_input disconnect
     }
 }
@@ -65,12 +66,16 @@ proc tree_leaves {net} {
     return $leaves
 }
 set dbu [$block getDbUnitsPerMicron]
+if {![info exists sram_gate_own_buffer]} {
+    set sram_gate_own_buffer {}
+}
+set gate_buffers {}
 set gate_master [[ord::get_db] findMaster $sram_clock_gate]
 if {$gate_master eq "NULL"} {
     error "no cell $sram_clock_gate"
 }
 foreach item $port_gates {
-    lassign $item gate sram_pin net_name
+    lassign $item gate sram_pin net_name clock
     lassign [$sram_pin getAvgXY] found x y
     set best {}
     set best_distance {}
@@ -96,6 +101,29 @@ foreach item $port_gates {
         lassign [$source getAvgXY] found sx sy
         if {(abs($sx - $x) + abs($sy - $y)) / double($dbu) > $sram_clock_reach} break
         set net $above
+    }
+
+    # Where the setting asks, the gates hang on a copy of the net's tree
+    # buffer, fed from the same net and placed beside it, so the net keeps the
+    # load that the builder sized it for. Three write gates on one clk_core
+    # net, whose buffer had no larger sibling, gave it 52 ps of slew and put
+    # the 105 registers behind it 28 ps after the rest.
+    set driver [$net getFirstOutput]
+    if {$clock in $sram_gate_own_buffer && $driver ne "NULL"
+            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set tree_buffer [$driver getInst]
+        if {![dict exists $gate_buffers [$net getName]]} {
+            set name [$net getName]_gates
+            set copy [odb::dbInst_create $block [$tree_buffer getMaster] [$tree_buffer getName]_gates]
+            [$copy findITerm A] connect [[$tree_buffer findITerm A] getNet]
+            set copy_net [odb::dbNet_create $block $name]
+            $copy_net setSigType CLOCK
+            [$copy findITerm Y] connect $copy_net
+            $copy setLocation {*}[$tree_buffer getLocation]
+            $copy setPlacementStatus PLACED
+            dict set gate_buffers [$net getName] $copy_net
+        }
+        set net [dict get $gate_buffers [$net getName]]
     }
     [$gate findITerm CLK] connect $net
     if {[$gate getMaster] ne $gate_master} {
@@ -123,7 +151,8 @@ foreach item $port_gates {
 set resized_drivers 0
 if {$sram_gate_driver_like_siblings} {
     foreach item $port_gates {
-        set gate [lindex $item 0]
+        lassign $item gate sram_pin net_name clock
+        if {$clock in $sram_gate_own_buffer} continue
         set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
         if {$driver eq "NULL"} continue
         set buffer [$driver getInst]
@@ -144,7 +173,8 @@ if {$sram_gate_driver_like_siblings} {
     }
 }
 detailed_placement
-puts "cts: [llength $port_gates] SRAM port gates on the tree, cell $sram_clock_gate, $resized_drivers tree buffers resized"
+puts "cts: [llength $port_gates] SRAM port gates on the tree, cell $sram_clock_gate, $resized_drivers tree buffers resized,\
+    [dict size $gate_buffers] tree buffers copied for gates alone"
 
 # Port budgets follow the tree's mean arrival from here on.
 set ::clock_tree_built 1

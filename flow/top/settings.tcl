@@ -64,6 +64,11 @@ set sram_clock_gate ICGx8DC_ASAP7_75t_L
 # registers on them came 25 ps late, past the drop-in tolerance (run 028).
 # Each such buffer takes the largest cell of its siblings (cts.tcl).
 set sram_gate_driver_like_siblings 1
+# clk_core's port gates hang on copies of their tree buffers instead, so the
+# registers' nets carry no gate load (cts.tcl). clk_score's read gates stay
+# on the tree nets, since the SRAM read clock pins set the clk_score
+# insertion of the top's timing views, and a copy brings them 15 ps earlier.
+set sram_gate_own_buffer {clk_core}
 # The top's leaves are balanced to the partitions' insertion delays and
 # get no extra buffers.
 set clock_leaf_early {}
