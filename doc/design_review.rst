@@ -241,7 +241,7 @@ The release 1.2 plan, which puts spare cells into every level as a drop-in for r
    * - Q3
      - The interface ECO's route reran the router on the whole database and moved neighbours and clock trunks whatever their wire type, so a [frozen] layers item would fail on M4 to M6, and the usual round removes and reinserts fill, which fails base_layers.
      - high
-     - The touched nets are routed in a scratch session from the DEF with every other net held as special wiring, shape for shape (eco/route_scratch.tcl), and their wires are spliced into the patched DEF (eco/splice_routes.py). The patch may read and move only nets routed on M4 and below. Fill is never removed.
+     - The touched nets are routed in a scratch session from the DEF with every other net held as special wiring, shape for shape (flow/scripts/route_held.tcl), and their wires are spliced into the patched DEF (flow/scripts/splice_routes.py). The patch may read and move only nets routed on M4 and below. Fill is never removed.
      - run 033 (6 nets routed with 0 violations, [frozen] 10 of 10 with M5, M6, V4 and V5 held)
    * - Q4
      - Against release 1.0 the top's ``clk_score`` max tree path is already 18.3 ps early against 20 ps, and it follows the FIFO read gates' leaves, where the plan put its densest spares. A comparison against release 1.1 alone would let it drift to about 38 ps from the timing that the chip first closed on.

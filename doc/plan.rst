@@ -441,6 +441,55 @@ The keep-out holds the chip's thermal sensor and process monitor. It is 40 x 30 
    * - ``scan_*``, ``test_*``
      - south
 
+Spare cells and changes in metal
+--------------------------------
+
+From release 1.2 every level holds spare cells, so that a small functional change can be made in the metal masks alone. A spare group holds 17 cells of the kit that synthesis may use, all LVT: two NAND2x1, two NOR2x1, three INVx2, AOI21x1, OAI21x1, AO22x1 (with an inverter it stands in for a mux, since the kit has none that synthesis may use), XOR2x1, two BUFx2 and a BUFx4, a DFFHQNx1, a TIELOx1 and a TIEHIx1. Every input of the group, the flop's D and clock included, is on the group's own tie-low net, and every output is left open. The gates and the tie net are dont_touch. The flop is not, because the tree builder stops at a dont_touch flop, and it is no scan flop and no clock sink. A change that connects a spare flop must list it under its [frozen] table's except, with the reason, because it adds a sink to the tree.
+
+The groups go in once the chains are stitched, the tree is built and every repair before routing is done (flow/scripts/spares.tcl, at the end of the shift-mode tree stage). Each is placed FIXED, so that no later step moves it, and its cells are legalized with every other cell locked, so the chains, the tree and every cell placed before them stay exactly as release 1.1 built them. Only the routing, which now passes the groups and their tie nets, differs, and with it the partitions' timing views by a few ps.
+
+The top's tree is built against those views, and a few ps there once moved its ``clk_core`` insertion by 23 ps (run 032). The cause was our own step that hangs the SRAM port gates on the built tree: three FIFO write gates landed on one tree net whose buffer had no larger sibling to copy, and the 105 registers behind that net came 28 ps after the rest. Each ``clk_core`` port gate at the top now hangs on a copy of its net's tree buffer, fed from the same net and placed beside it, so the registers' nets keep the load that the builder sized them for (``sram_gate_own_buffer`` in flow/top/settings.tcl). ``clk_score``'s read gates stay on the tree nets, because the SRAM read clock pins set the ``clk_score`` insertion of the top's timing views, and a copy would bring them about 15 ps earlier.
+
+A change wires its spare gates into a path with slack to spare, because a path at the level's worst slack (5 to 9 ps in the partitions) can take no new cell at all. The wire it can afford sets the pitch. An x1 gate at SS pays about 5 ps per fF of load, and M2 and M3 carry about 0.17 fF per um, so a group 20 um away costs a patch gate a 40 um round trip of about 7 fF, some 35 ps with the gate itself. That fits the control paths that a functional change most often touches, which have 50 ps and more, and leaves room for a spare buffer to repair hold. So the groups stand on a grid of tiles of about 20 um, one group a tile at the free place nearest the tile's centre, which puts every cell within about 20 um (Manhattan distance, cell centre to group centre) of a whole group. The expander's tiles are 16 um tall, because its tables fill half its width at both ends and the groups beside them must reach the far side. One more group stands at the centre of the registers of each control unit, where changes are most likely: the expander's decode, slot and status units, each slice's eight bank arbiters and its drain tracker, and the spine's readout sequencer, record order queue and FIFO write side.
+
+Groups keep 4 um from partitions and from the keep-out, so none stands in the top's 6 um channels, and none stands in the keep-out's column, where the crossbar squeezes past it, or in the FIFO SRAMs' pin channels, which hold the ``clk_score`` port gates. At the top they keep 2 um from the FIFO SRAMs, so that the 8 um bands north and south of them get groups too. The floorplan check (final-check, on the routed layouts) reports the groups, cells and area of each level and the largest distance from a standard cell to a whole group, and fails where a level has none or the distance passes 20 um. At the top it holds the spine outside those cleared places to the figure and reports the channels and cleared places apart. On release 1.1's routed expander, which has no spares, it fails with ``MISS: no whole spare group``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tiles (um)
+     - Groups (grid and units)
+     - Spare cells
+     - Share of placed cells
+     - Spare area
+     - Farthest cell from a whole group
+   * - ``rfe_slice``
+     - 19.8 x 19.2
+     - 31 (22 and 9)
+     - 527
+     - 1.6%
+     - 52.4 um2
+     - 19.9 um
+   * - ``rfe_expander``
+     - 20.2 x 15.6
+     - 19 (16 and 3)
+     - 323
+     - 1.8%
+     - 32.1 um2
+     - 19.1 um
+   * - ``rfe_top``
+     - 19.9 x 19.2
+     - 39 (36 and 3)
+     - 663
+     - 2.2%
+     - 66.0 um2
+     - 19.4 um in the spine
+
+The figures are from the routed layouts of the flow run recorded as run 032. Planned utilization is still measured from the synthesized area (61.7% and 63.9%), and placed utilization is reported with and without the spares (slice 67.6% and 67.1%, expander 69.2% and 68.8%).
+
+A functional change in metal starts from the routed database of the base layers. Its RTL, model, testbench and cases are a patch in eco/ that make applies to a copy. The patched RTL is synthesized, and eco/find_cone.py simulates both syntheses on the same random register, input and SRAM values to find every register and output whose next state differs, checks the routed netlist against its own synthesis at every other end, and searches the routed cone for the smallest patch of one or two spare gates. A patch may read and move only nets whose wires lie on the layers that it may route (M4 and below), since each touched net is routed again. Nothing is resized, swapped for another threshold or added, and no repair command runs, because a new master changes the base layers even where the outline stays. Setup and hold are judged in the flow with its 10 ps hold margin and repaired, where needed, with spare buffers or spare inverter pairs connected by the script. The router moves neighbouring wires and clock trunks whatever their wire type, so the touched nets are routed in a scratch session from the DEF in which every other net is held as special wiring, shape for shape, and their wires are spliced into the patched DEF. Fill is never removed. The padding change (eco/padding.patch) is the first such change, in release 1.2.
+
 Checks beyond sign-off
 ----------------------
 

@@ -5,7 +5,7 @@
 # nearest whole spare group, and only their pins and the moved pins are
 # connected anew. Every cell keeps its master and place, so only metal
 # changes. The touched nets lose their wires here and are routed in a
-# scratch session (route_scratch.tcl).
+# scratch session (flow/scripts/route_held.tcl).
 
 source [file dirname [info script]]/../flow/scripts/common.tcl
 

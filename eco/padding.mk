@@ -25,7 +25,7 @@ padding-src: $(PADDING)/.src
 
 # The change in metal on the routed expander
 # find_cone.py compares the two syntheses and writes the patch from spare
-# gates; expander_padding.tcl connects it, route_scratch.tcl routes the
+# gates; expander_padding.tcl connects it, route_held.tcl routes the
 # touched nets with every other net held, splice_routes.py puts their wires
 # into the patched DEF, and expander_padding_finish.tcl writes the database,
 # netlist and parasitics. Wires stay on M4 and below, so M5, M6 and the vias
@@ -47,16 +47,17 @@ $(PADDING_LAYOUT)/patch.tcl: $(PADDING_LAYOUT)/.patch.stamp
 	cat $(@D)/find_cone.log
 
 $(PADDING_LAYOUT)/.eco.stamp: $(PADDING_LAYOUT)/patch.tcl $(call layout_dir,expander)/7_final.odb eco/expander_padding.tcl \
-		eco/route_scratch.tcl eco/splice_routes.py eco/expander_padding_finish.tcl $(call level_common,expander) FORCE
+		$(SCRIPTS)/route_held.tcl $(SCRIPTS)/splice_routes.py eco/expander_padding_finish.tcl $(call level_common,expander) FORCE
 	$(stamp)
 $(PADDING_LAYOUT)/7_final.odb: $(PADDING_LAYOUT)/.eco.stamp
 	$(PADDING_SESSION) $(PNR) -exit eco/expander_padding.tcl > $(@D)/eco_connect.log 2>&1 \
 	  || { tail -n 20 $(@D)/eco_connect.log; exit 1; }
 	grep '^padding:' $(@D)/eco_connect.log
-	$(PADDING_SESSION) $(PNR) -exit eco/route_scratch.tcl > $(@D)/route_scratch.log 2>&1 \
-	  || { tail -n 20 $(@D)/route_scratch.log; exit 1; }
-	grep '^scratch:\|Number of violations' $(@D)/route_scratch.log | tail -n 2
-	python3 eco/splice_routes.py $(@D)/eco_connect.def $(@D)/scratch_routed.def $(@D)/touched_nets.txt $(@D)/final.def
+	LEVEL=expander THREADS=$(FLOW_THREADS) HELD_DEF_IN=$(@D)/eco_connect.def HELD_NETS=$(@D)/touched_nets.txt \
+	  HELD_DEF_OUT=$(@D)/scratch_routed.def HELD_TOP_METAL=$(PADDING_TOP_METAL) \
+	  $(PNR) -exit $(SCRIPTS)/route_held.tcl > $(@D)/route_scratch.log 2>&1 || { tail -n 20 $(@D)/route_scratch.log; exit 1; }
+	grep '^held:\|Number of violations' $(@D)/route_scratch.log | tail -n 2
+	python3 $(SCRIPTS)/splice_routes.py $(@D)/eco_connect.def $(@D)/scratch_routed.def $(@D)/touched_nets.txt $(@D)/final.def
 	$(PADDING_SESSION) $(PNR) -exit eco/expander_padding_finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -n 20 $(@D)/finish.log; exit 1; }
 	grep '^padding:' $(@D)/finish.log

@@ -71,6 +71,10 @@ if {[gui::enabled]} {
             [format "%.0f um channel" [expr {$above - $north}]]
     }
 
+    # Spare cells of the level
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} { gui::highlight_inst [$inst getName] 2 }
+    }
     # SRAMs of the top
     set sram_west Inf
     set sram_south Inf

@@ -1,18 +1,18 @@
-# Scratch routing of the nets that a metal change touches
+# Routing of a few nets on a routed layout, with every other net held
 #
 # The router moves neighbouring wires and clock trunks whatever their wire
 # type, so every other net is held here as special wiring, shape for shape,
 # and the router sees it only as an obstacle. The session starts from the
-# DEF, because it fails to route from the database. Only the touched nets'
-# wires leave this session (splice_routes.py).
+# DEF, because it fails to route from the database. Only the listed nets'
+# wires leave this session (splice_routes.py). The spare cells' tie nets
+# and changes in metal are routed this way.
 
-source [file dirname [info script]]/../flow/scripts/common.tcl
+source [file dirname [info script]]/common.tcl
 
-set padding_build [file normalize $::env(PADDING_LAYOUT)]
 read_physical
-read_def $padding_build/eco_connect.def
+read_def $::env(HELD_DEF_IN)
 set block [ord::get_db_block]
-set list [open $padding_build/touched_nets.txt]
+set list [open $::env(HELD_NETS)]
 set touched [split [string trim [read $list]] \n]
 close $list
 
@@ -51,15 +51,17 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "scratch: $held nets held as special wiring, $shapes shapes"
+puts "held: $held nets held as special wiring, $shapes shapes, [llength $touched] nets to route"
 
-# Route the touched nets on the lower layers only
+# Route the listed nets on the lower layers only
 # The layers above stay exactly as they are, so the change needs no mask
 # above them.
-set padding_layers M2-M$::env(PADDING_TOP_METAL)
-set_routing_layers -signal $padding_layers
-global_route -congestion_report_file $padding_build/reports/scratch_congestion.rpt
-lassign [split $padding_layers -] bottom_layer top_layer
-detailed_route -output_drc $padding_build/reports/scratch_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer
-write_def $padding_build/scratch_routed.def
+set held_layers M2-M$::env(HELD_TOP_METAL)
+set_routing_layers -signal $held_layers
+set reports [file dirname $::env(HELD_DEF_OUT)]/reports
+file mkdir $reports
+set tag [file rootname [file tail $::env(HELD_DEF_OUT)]]
+global_route -congestion_report_file $reports/${tag}_congestion.rpt
+lassign [split $held_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/${tag}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+write_def $::env(HELD_DEF_OUT)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Puts the scratch session's wires of the touched nets into the patched DEF."""
+"""Puts the held-routing session's wires of the listed nets into a DEF."""
 
 import sys
 
@@ -31,7 +31,7 @@ def net_entries(path):
 
 def main():
     if len(sys.argv) != 5:
-        sys.exit("usage: splice_routes.py PATCHED.def SCRATCH.def TOUCHED.txt OUT.def")
+        sys.exit("usage: splice_routes.py BASE.def ROUTED.def NETS.txt OUT.def")
     patched_path, scratch_path, touched_path, out_path = sys.argv[1:]
     with open(touched_path) as handle:
         touched = [line.strip() for line in handle if line.strip()]
@@ -45,8 +45,9 @@ def main():
             sys.exit(f"splice_routes: net {name} is missing from one of the DEFs")
         start, end = scratch_entries[key]
         text = scratch_lines[start:end]
-        if not any("ROUTED" in line for line in text):
-            sys.exit(f"splice_routes: the scratch session left net {name} unrouted")
+        pins = sum(line.count("( ") for line in text[:1] + [l for l in text[1:] if "ROUTED" not in l and "NEW" not in l])
+        if pins > 1 and not any("ROUTED" in line for line in text):
+            sys.exit(f"splice_routes: net {name} with {pins} pins was left unrouted")
         replacements.append((entries[key], text))
     for (start, end), text in sorted(replacements, reverse=True):
         lines[start:end] = text
