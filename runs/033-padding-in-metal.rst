@@ -17,7 +17,7 @@ In the routed netlist ``item_valid``'s D input is an AND2 of the reset with an A
 Connection and routing
 ----------------------
 
-The nearest whole spare group was group 12 of the decode unit, 9.8 um from the centre of the patch's pins::
+The nearest whole spare group was group 12, a grid group at (30.3, 148.6) um, 9.8 um from the centre of the patch's pins. The decode unit's own group (16, at the centre of the decode registers, 17.5 and 112.5 um) lies about 40 um away, because the patch sits at the head word's mux beside the input skid, not among the decode registers::
 
   padding: spare_12_inv_0 (INVx2_ASAP7_75t_L) inv of _06091_ drives padding_0_n
   padding: spare_12_nand2_0 (NAND2x1_ASAP7_75t_L) nand2 of _04015_ padding_0_n drives padding_0

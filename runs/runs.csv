@@ -86,3 +86,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,2026-12-24,fe7c570,rfe_top_eco,signoff,42.5,0,12.6,0,0,71762,release run of release 1.1: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; 82 resized; hand-off checksums equal to run 030's
 031,2026-12-24,fe7c570,all levels,release,,,,,,,release 1.1: SIGNOFF PASS at all four with release bars; record equal to run 030; 5945 s; hand-off checksums equal to run 030
 031,2026-12-24,d5f0486,all levels,ci,,,,,,,CI after the release run on a fresh clone (default 5 steps at a time): 32 of 32 passed in 1197 s
+032,2026-12-24,ae80480,rfe_slice,final,7.4,0,12.1,,0,,spares after the tree: 31 groups 527 cells 1.60%; farthest cell 19.9 um; flow figures
+032,2026-12-24,ae80480,rfe_expander,final,5.3,0,10.0,,0,,spares after the tree: 19 groups 323 cells 1.81%; farthest cell 19.1 um; sign-off timing group +7.2/+6.9 ps
+032,2026-12-24,ae80480,rfe_top,final,42.0,0,13.7,,0,,spares after the tree: top clk_core max tree path 430.8 ps (+23.3 against release 1.1): drop-in 2 misses a revision
+032,2026-12-24,0c6a2ff,rfe_top,final,44.8,0,13.6,,0,,clk_core port gates on copies of their tree buffers: 39 groups 663 cells 2.17%; clk_core max tree path 409.2 ps; drop-in 0 misses against releases 1.1 and 1.0
+033,2026-12-24,a87b682,rfe_expander_padding,final,5.3,0,10.0,,0,,padding change in metal: 2 spare gates; 6 nets rerouted on M2 to M4; [frozen] 10 of 10; equivalent; timing group +7.2/+6.9 ps
