@@ -5,6 +5,8 @@ Hopkinsia-RFE sits between the posting decompressor, which drives the hit stream
 
 Two revisions are delivered, because the chip's revised floorplan waits for the package team's approval of the new bump map. The base revision has the feature stream on the east edge. The ECO revision moves it to the east half of the north edge and tightens the stream budgets. Both have the same outline, partitions, supply straps and every other pin.
 
+From release 1.2 each revision also comes with the padding expander, for the revised posting decompressor, which fills the unused places of its bursts with words of kind 3 (the interface document, Padding revisions). The padding change is made in metal only, inside the expander, so a padding set has the same abstracts, pins and constraints as the set it is made from. Release 1.2 is in preparation, and release 1.1 (commit fe7c570) stays the release to take until release 1.2's record run and release run pass.
+
 Outline and pins
 ----------------
 
@@ -74,10 +76,36 @@ Power
 
 The block's static IR drop was analysed with the SRAM powers of the specification (1.0 mW for each bank SRAM, 1.4 mW for each table SRAM, 0.8 mW for each FIFO SRAM). The specification gives the block 3% per rail and shares it as 1.0% for the top and 2.0% for each partition. The chip's own grid above M7 comes on top.
 
-Hand-off views
---------------
+Hand-off sets
+-------------
 
-``make handoff`` builds both revisions' views from the routed levels and collects them under build/handoff/base/ and build/handoff/eco/, one folder a level, with one SHA256SUMS list a revision. The ECO revision's partitions are the base's, so their files are the same in both folders.
+``make handoff`` builds the views from the routed levels and collects them under build/handoff/, in one folder a set with a folder for each level and one SHA256SUMS list. Release 1.1 has the base and ECO sets. The working tree, which is to become release 1.2, has four. A chip takes the set that matches its bump map and its posting decompressor, and each set is judged by the sign-off configurations in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set and folder
+     - Bump map
+     - Posting decompressor
+     - Sign-off configurations
+   * - base, build/handoff/base/
+     - present (feature stream on the east edge)
+     - present (kind 3 reserved)
+     - ``rfe_slice``, ``rfe_expander``, ``rfe_top``
+   * - ECO, build/handoff/eco/
+     - new (feature stream on the north edge)
+     - present
+     - ``rfe_slice``, ``rfe_expander``, ``rfe_top_eco``
+   * - base with padding, build/handoff/base-padding/
+     - present
+     - revised (kind 3 is padding)
+     - ``rfe_slice``, ``rfe_expander_padding``, ``rfe_top_padding``
+   * - ECO with padding, build/handoff/eco-padding/
+     - new
+     - revised
+     - ``rfe_slice``, ``rfe_expander_padding``, ``rfe_top_eco_padding``
+
+Every set holds the folders ``rfe_slice``, ``rfe_expander`` and ``rfe_top`` with the files below. The ECO sets' partitions are the base's, and every set has the same slice. The padding sets hold the padding expander's views with the expander's constraints, and each top's GDS is merged anew with the padding expander's GDS. Their tops' other files are those of the base and ECO tops, because the padding change leaves the tops' layouts as they are.
 
 .. list-table::
    :header-rows: 1
@@ -87,33 +115,39 @@ Hand-off views
      - Rebuilt by
    * - LEVEL.gds
      - merged GDS, the partitions' layouts inside the top's
-     - ``make LEVEL-gds``, ``make eco-gds`` for the ECO top
+     - ``make LEVEL-gds``, ``make eco-gds`` for the ECO top, ``make padding-gds`` for the padding expander and ``make padding-tops`` for the padding sets' tops
    * - LEVEL.v
      - routed netlist
-     - ``make LEVEL-finish``, ``make eco`` for the ECO top
+     - ``make LEVEL-finish``, ``make eco`` for the ECO top, ``make padding`` for the padding expander
    * - LEVEL.spef
      - parasitics of the routed layout, from the flow's extraction
      - as the netlist
    * - LEVEL.lef
      - abstract with pins, obstructions and supply straps
-     - ``make LEVEL-views``, ``make eco-views``
+     - ``make LEVEL-views``, ``make eco-views``, ``make padding-views``
    * - LEVEL_slow.lib, LEVEL_fast.lib, LEVEL_typical.lib
      - timing views at the three corners
-     - ``make LEVEL-views``, ``make eco-views``
+     - ``make LEVEL-views``, ``make eco-views``, ``make padding-views``
    * - constraints/
      - functional and scan shift SDC, with the files that they read
      - committed in constraints/; the ECO top's functional SDC by ``make eco-gds`` from its patch
 
 LEVEL is ``rfe_slice``, ``rfe_expander`` or ``rfe_top``, and the make targets take the short names (``slice``, ``expander``, ``top``). Each Liberty view is written in a session of its own with one corner loaded, from constraints without the ports' driving cell, so that the fast view keeps the fast clock-to-output. The constraints are read with the level's folder as the working directory. They source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the port budgets count from.
 
-The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of each release, for release 1.1 record run 030's and release run 031's and for release 1.0 the release run's and a CI run's (run 024), gave byte-identical checksum lists for both revisions, 31 files each. Each release's two lists are kept in doc/checksums/, so that a rebuild of its commit can be checked with ``sha256sum -c``.
+The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of each release, for release 1.1 record run 030's and release run 031's and for release 1.0 the release run's and a CI run's (run 024), gave byte-identical checksum lists for both revisions, 31 files each. Each release's two lists are kept in doc/checksums/, so that a rebuild of its commit can be checked with ``sha256sum -c``. Release 1.2's release run will add the lists of its four sets there.
+
+Between a set and its padding set only the expander differs, and only in metal. The padding change's six rerouted nets use M1 to M4 and V1 to V3, every cell, fill included, keeps its master and place, and M5, M6, V4 and V5 are unchanged (run 033). The expander has no wiring above M6. So moving from a set to its padding set needs new masks for M1 to M4 and V1 to V3 only, and they differ from the other set's only over the expander's area.
 
 Release 1.1 (commit fe7c570) drops in for release 1.0 with the same outline, pins and constraint files. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone. On release run 031's build it found 0 misses in both revisions: every abstract is equal to release 1.0's, every constraint file is byte for byte release 1.0's, and the top's clock tree paths and ports' timing hold within 20 ps. At the top at SS, ``clk_core``'s insertion is up to 9.8 ps later and ``clk_score``'s up to 18.3 ps earlier, and the functional ports' timing moves by a common +10.4 ps (``clk_core``) and -10.7 ps (``clk_score``; ECO revision -7.2 ps). Commit 4045221, first named release 1.1, had a combinational arc from ``rst_core_n`` to ``hit_ready`` in the top's timing views and three more constraint lines; fe7c570 replaces it, and the release notes say what differs.
+
+Release 1.2's base and ECO sets drop in for release 1.1 and for release 1.0. On run 032's build both revisions found 0 misses against each, with every abstract and constraint file equal. At the top at SS, ``clk_score``'s max tree path is 16.6 ps earlier than release 1.0's, and the functional ports' timing moves by a common +1.9 ps (``clk_core``) and +2.6 ps (``clk_score``) against release 1.1. The padding sets found 0 misses against the base and ECO sets of the same build (``make padding-dropin``, runs 032 and 033).
 
 Release 1.1's ``hit_ready`` register is the kit's cell DFFASRHQNx1 in LVT (rtl/common/rfe_reset_flop.sv). A chip-level simulation of the RTL needs a model of that cell whose clear acts at its level, as the kit's model and sign-off's model from the Liberty do, or ``hit_ready`` can keep its power-up value up to the first clock edge when the core reset is asserted from power-up.
 
 Sign-off
 --------
+
+Release 1.2's verdicts will come from its record run and release run, which have not run yet. They will judge the four sets by the seven configurations in the table of sets. Until then the verdicts below, of releases 1.1 and 1.0, stand for the base and ECO revisions of those releases.
 
 Release 1.1 is commit fe7c570, and release 1.0 commit 1cae452. Every level of both revisions of each release passed the whole sign-off command with its release bars (SIGNOFF PASS), release 1.1 in release run 031 and release 1.0 in run 024, each from a fresh clone of its commit, with the outline goals in force, together with the project's own checks: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan and SLVT checks and the IR drop added across levels. The README has release 1.1's figures.
 
@@ -159,3 +193,5 @@ What was not checked
 - The SRAMs have typical-only timing views, used with a 10% derate at the slow and fast corners, and stated powers, so every timing and power figure that involves them is an estimate.
 - The scan simulation shifts through every chain with zero delay and one clock at a time. Capture was not simulated.
 - The ECO revision's scan chains were not simulated on their own. Its netlist, as the scan simulation reads it, is byte for byte the base's.
+- No configuration of release 1.2 has had the whole sign-off yet, so its DRC, LVS, power and IR drop are not known. Runs 032 and 033 measured its timing, its drop-in comparisons and the padding expander's [frozen] and equivalence checks only.
+- The padding revisions' tests run inside the config and reset runs of the testbench, because sign-off holds a design to 12 runs.

@@ -1,6 +1,151 @@
 Hopkinsia-RFE release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 puts groups of spare cells into every level, so that a small functional change can be made later in the metal masks alone, and it is meant as a drop-in replacement for release 1.1. The padding change proves the spares. It is one functional change, made in metal only on the routed expander, for the revised posting decompressor, which fills the unused places of its bursts with words of kind 3 (the interface document, Padding revisions). Release 1.2 therefore has four hand-off sets instead of two. The base and ECO sets are release 1.1's two revisions with spares, and the base-padding and ECO-padding sets are the same two with the padding expander in place of the base expander.
+
+The record run and the release run of release 1.2 have not run yet, and release 1.1 (commit fe7c570) stays the release to take until they pass. The figures below come from the working-tree runs 032 (the spares) and 033 (the padding change), which took every level through GDS, the hand-off views and the drop-in comparisons and ran sign-off's timing group on the expander and the padding configurations, but not the whole sign-off. The release run will commit the checksum lists of the four sets to doc/checksums/, beside those of the earlier releases, as copies of the lists that ``make handoff`` writes into build/handoff/SET/SHA256SUMS.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+A spare group holds 17 LVT cells that synthesis may use: NAND2, NOR2, inverters, AOI21, OAI21, AO22, XOR2, buffers, one flop and a tie-low and a tie-high cell. Every input is tied to the group's own tie-low net and every output is left open. The groups go in at the end of the shift-mode clock tree stage (flow/scripts/spares.tcl), once the chains are stitched, the tree is built and every repair before routing is done. Each group is placed FIXED and legalized with every other cell locked, so the chains, the tree and the placement made before it stay as release 1.1 built them. In run 032 the partitions' databases from the functional tree stage, just before the groups go in, were byte for byte release 1.1's, and only the routing past the groups and their tie nets differs. The groups stand on a grid of tiles of about 20 um, with one more group at the centre of the registers of each control unit, because a patch gate 20 um from its group costs about 35 ps with its wire, which the control paths that a change most often touches can afford (the plan, Spare cells and changes in metal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tiles (um)
+     - Groups (grid and units)
+     - Spare cells
+     - Share of placed cells
+     - Spare area
+   * - ``rfe_slice``
+     - 19.8 x 19.2
+     - 31 (22 and 9)
+     - 527
+     - 1.6%
+     - 52.4 um2
+   * - ``rfe_expander``
+     - 20.2 x 15.6
+     - 19 (16 and 3)
+     - 323
+     - 1.8%
+     - 32.1 um2
+   * - ``rfe_top``
+     - 19.9 x 19.2
+     - 39 (36 and 3)
+     - 663
+     - 2.2%
+     - 66.0 um2
+
+The floorplan check on the routed layouts of run 032 found every standard cell within 20 um of a whole group at each level, at the top in the spine outside the keep-out's column and the FIFO SRAMs' pin channels.
+
+The spares showed that the top's ``clk_core`` tree could move by tens of ps on a small change of its input. Three FIFO write port gates had landed on one tree net whose buffer had no larger sibling to copy, and the 105 registers behind that net came well after the rest. Each ``clk_core`` SRAM port gate at the top now hangs on a copy of its net's tree buffer, fed from the same net and placed beside it (commit 0c6a2ff). The ``clk_score`` read gates stay on the tree nets, because their SRAM read clock pins set the ``clk_score`` insertion of the top's timing views, and a copy brought them about 15 ps earlier (run 032).
+
+Two checks were added. The testbench's gate checks (``make bank-checks``) see each of the 47 clock gates outside the banks give no edge in an idle cycle and an edge in every used one. These are the top's register gates and the table and FIFO SRAM port gates. The power check now takes each partition's figure from the same build as the top's.
+
+The padding change is a patch of one RTL line in the expander's decode stage (eco/padding.patch), together with its model, testbench and cases. eco/find_cone.py compared the base and the patched syntheses and found that only the next state of ``u_decode.item_valid`` differs. The patch drives one input of that register's logic (A2 of an AO32) from an inverter and a NAND2 of spare group 12, a grid group 9.8 um from the patch's pins. The six touched nets were routed again on M2 to M4 in a session that held every other net as it was (flow/scripts/route_held.tcl), and the router reported 0 violations (run 033). No cell was added, removed, resized or moved, and no repair was needed.
+
+The six nets now use M1 to M4 and V1 to V3. Every cell, fill included, keeps its master and place, and M5, M6, V4 and V5 are unchanged, as the padding expander's [frozen] table found (10 of 10 items with 0 changes, run 033). The expander routes its signals on M2 to M6 only, so it has nothing above M6. The tops of the padding sets are the base and ECO tops' routed layouts as they stand, merged with the padding expander's GDS. The padding change therefore needs new masks for M1 to M4 and V1 to V3, which differ from the base sets' only over the expander's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Padding change, run 033
+     - Result
+   * - sign-off's frozen and equivalence checks on the padding expander
+     - [frozen] 10 of 10 items (base layers, ports, pins, pin order, outline, clock tree, M5, M6, V4 and V5) and equiv 6 of 6 passed, with 0 cells added, removed, resized or moved and 6 nets routed again
+   * - equivalence of the routed netlist with the patched RTL (``make equiv-final-padding``)
+     - EQUIVALENT
+   * - flow, setup at SS and hold at FF through the patch
+     - +346.5 ps and +68.6 ps
+   * - flow, worst setup at SS and hold at FF of the level
+     - +5.3 ps and +10.0 ps, equal to the base expander's
+   * - sign-off's timing group, expander
+     - setup +7.2 ps, hold +6.9 ps, equal to the base expander's
+   * - sign-off's timing group, base top and ECO top with the padding expander
+     - setup +54.5 ps and +32.2 ps, hold +13.4 ps in both
+   * - flat timing of both padding sets
+     - 0 misses in both modes at both corners
+
+On the patched RTL the padding testbench passed all 12 of its runs, and on the base RTL its padding test failed at once. These function checks ran apart from run 033 (commit c096d4e).
+
+Drop-in comparison
+~~~~~~~~~~~~~~~~~~
+
+The base and ECO sets of run 032's build were compared with release 1.1's hand-off (release run 031) and with release 1.0's (run 025), with the same 20 ps tolerance as before. Both revisions found 0 misses against each release, so every abstract and constraint file is equal to theirs. The padding sets found 0 misses against the base and ECO sets of the same build (``make padding-dropin``, runs 032 and 033), so the padding expander's abstract is the base expander's and the sets' timing views agree within the tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's slow view, fall / rise (ps)
+     - Release 1.0 (run 025)
+     - Release 1.1 (run 031)
+     - Release 1.2 (run 032)
+   * - ``clk_core`` max tree path
+     - 397.6 / 383.1
+     - 407.4 / 382.1
+     - 409.2 / 384.5
+   * - ``clk_core`` min tree path
+     - 308.6 / 298.1
+     - 313.0 / 305.3
+     - 316.9 / 307.0
+   * - ``clk_score`` max tree path
+     - 171.0 / 167.5
+     - 152.7 / 153.3
+     - 154.4 / 154.3
+
+Against release 1.1 the common shift of the top's functional ports is +1.9 ps for ``clk_core`` and +2.6 ps for ``clk_score`` at SS.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS / hold at FF (ps)
+     - Release 1.1 (run 031)
+     - Release 1.2 (run 032)
+   * - ``rfe_slice``, flow
+     - +9.1 / +11.9
+     - +7.4 / +12.1
+   * - ``rfe_expander``, flow
+     - +5.5 / +9.4
+     - +5.3 / +10.0
+   * - ``rfe_top``, flow
+     - +85.6 / +13.0
+     - +44.8 / +13.6
+   * - ``rfe_expander``, sign-off's timing group
+     - +6.1 / +7.8
+     - +7.2 / +6.9
+
+The expander's worst paths are release 1.1's, from ``rst_core_n`` to ``reset_n`` for setup and from ``hit_data[45]`` to its pin register for hold. Their cells and tree are unchanged, so only their wiring, laid out again around the groups, can have moved them. Sign-off's figures for every level, and the power of release 1.2, come from its record run.
+
+Sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` now rebuilds the padding change and both tops with it, and runs the whole sign-off on seven configurations: ``rfe_slice``, ``rfe_expander``, ``rfe_top`` and ``rfe_top_eco`` as in release 1.1, and ``rfe_expander_padding``, ``rfe_top_padding`` and ``rfe_top_eco_padding``. The padding expander's [frozen] table holds its base layers, ports, pins, pin order, outline, clock tree and the layers M5, M6, V4 and V5 to the base expander's routed layout. Each padding top's [frozen] table holds every item and every layer to the base or ECO top's routed layout. CI also runs the function checks of the padding expander and of the top with it, sign-off's timing group on the three padding configurations, the equivalence proof of the padding expander, and flat timing, scan shift and the drop-in comparison of the padding sets.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The top's ``clk_score`` max tree path is 16.6 ps earlier than release 1.0's (154.4 against 171.0 ps, run 032), against the 20 ps tolerance. It is still the figure with the least room.
+- The expander has the slimmest sign-off margins of the block, setup +7.2 ps and hold +6.9 ps in sign-off's timing group (run 032).
+- As in release 1.1, a chip-level simulation of the RTL needs a model of the ``hit_ready`` register's cell (DFFASRHQNx1) whose clear acts at its level.
+- Top mutant 94 and expander mutant 4 are caught by the gate checks, but they still survive sign-off's own mutant check, whose testbench cannot reach inside the design.
+- With a second draw of mutants (seed 2), the padding expander's mutant 16, bit 0 of the credit counter of lane 3 to slice 0 stuck at 1, survived the patched testbench.
+- The padding tests (``test=padding`` and ``test=padding_reset``) run inside the config and reset runs, because sign-off holds a design to 12 testbench runs. ``make -f eco/padding_bench.mk padding-bench`` runs them alone.
+- At the top, cells in the narrow channels and in the places kept clear of spares lie up to 107 um from a group, and the floorplan check does not hold them to 20 um (run 032).
+- A change that connects a spare flop adds a clock sink, so the flop must be listed under its [frozen] table's except with the reason.
+
+Not checked, or estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of the seven configurations, with DRC, LVS, power and IR drop, belongs to the record run and has not run yet. So release 1.2 has no power figure, and no level of it has a sign-off verdict yet. As in the earlier releases, DRC runs only on the windows that the sign-off command draws. ASAP7 ships no LVS deck, so LVS traces the metal to the cells' pins. Every figure that involves the SRAMs rests on their typical-only timing views and stated powers and is an estimate. The scan simulation shifts through every chain with zero delay, and capture was not simulated.
+
 Release 1.1
 -----------
 
