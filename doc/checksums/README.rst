@@ -1,7 +1,7 @@
 Hand-off checksums
 ==================
 
-Each release keeps the checksum lists of its two hand-off packages here. They are generated, not written: ``make handoff`` writes build/handoff/base/SHA256SUMS for the base revision and build/handoff/eco/SHA256SUMS for the ECO revision (the ``eco-handoff`` step that ``make handoff`` runs), and the files here are copies of those, taken from a clean build of the release commit.
+Each release keeps the checksum lists of its hand-off packages here, two for releases 1.0 and 1.1 and four from release 1.2 on. They are generated, not written: ``make handoff`` writes build/handoff/base/SHA256SUMS for the base revision and build/handoff/eco/SHA256SUMS for the ECO revision (the ``eco-handoff`` step that ``make handoff`` runs), and from release 1.2 on build/handoff/base-padding/SHA256SUMS and build/handoff/eco-padding/SHA256SUMS for the sets with the padding expander (the ``padding-handoff`` step). The files here are copies of those, taken from a clean build of the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -34,5 +34,21 @@ Each release keeps the checksum lists of its two hand-off packages here. They ar
      - commit 4045221, ECO revision
      - 4045221
      - the same runs; the list's own SHA-256 begins 3f44488dc4400295
+   * - ``2e838a8-base.SHA256SUMS``
+     - release 1.2 candidate, base set
+     - 2e838a8
+     - record run 034, a clean ``make signoff`` with ``--record`` of that commit; equal to the working tree's build of run 032 and 033; the list's own SHA-256 begins 29ec2780c64c8d7f
+   * - ``2e838a8-eco.SHA256SUMS``
+     - release 1.2 candidate, ECO set
+     - 2e838a8
+     - the same runs; the list's own SHA-256 begins 58021f748beedfe3
+   * - ``2e838a8-base-padding.SHA256SUMS``
+     - release 1.2 candidate, base set with padding
+     - 2e838a8
+     - the same runs; the list's own SHA-256 begins 8d8929a98aec6d9d
+   * - ``2e838a8-eco-padding.SHA256SUMS``
+     - release 1.2 candidate, ECO set with padding
+     - 2e838a8
+     - the same runs; the list's own SHA-256 begins 891e3bd3e3c3196a
 
 To compare a rebuild, run ``sha256sum -c`` on the list in the revision's folder under build/handoff/. Every line must say OK. Every constraint file in release 1.1's lists is byte for byte release 1.0's.
