@@ -245,7 +245,7 @@ TEST_LAYOUT_STEPS := check-all slvt-all early-all scan-all keepout-wires final-c
 TEST_ECO_STEPS := timing-rfe_top_eco equiv-final-eco eco-keepout handoff $(addprefix eco-flat-,$(FLAT_RUNS))
 # The padding steps wait for both revisions' layouts, and the hand-off, which
 # holds the padding sets, waits for the padding build.
-TEST_PADDING_STEPS := $(addprefix timing-,$(PADDING_NAMES)) equiv-final-padding padding-flat padding-scan
+TEST_PADDING_STEPS := $(addprefix timing-,$(PADDING_NAMES)) equiv-final-padding padding-flat padding-scan padding-top-unchanged
 TEST_STEPS := layout $(addprefix function-,$(FUNCTION_LEVELS) $(PADDING_FUNCTION_LEVELS)) xcheck bank-checks \
 	power-groups-cases padding-src eco-gds padding-tops $(TEST_LAYOUT_STEPS) $(TEST_ECO_STEPS) $(TEST_PADDING_STEPS) padding-dropin
 

@@ -86,18 +86,20 @@ padding-gds: $(PADDING_LAYOUT)/final.gds
 padding-views: $(addprefix $(PADDING_LAYOUT)/rfe_expander,.lef _slow.lib _fast.lib _typical.lib)
 
 # Both tops with the padding expander
-# Each top's routed layout stays as it is. Only its GDS is merged anew, with
-# the padding expander's GDS and abstract in place of the base expander's.
+# Each top's routed layout stays as it is, and its DEF is copied. Its GDS is
+# merged anew, with the padding expander's GDS and abstract in
+# place of the base expander's.
 # $(1) configuration, $(2) the top's layout folder
 define padding_top_rules
 $(BUILD)/$(1)/layout/.gds.stamp: $(2)/final.def $(2)/final_layouts.txt $(PADDING_LAYOUT)/final.gds \
-		$(PADDING_LAYOUT)/rfe_expander.lef $(call layout_dir,slice)/final.gds $(SCRIPTS)/gds.py FORCE
+		$(PADDING_LAYOUT)/rfe_expander.lef $(call layout_dir,slice)/final.gds $(SCRIPTS)/gds.py eco/padding.mk FORCE
 	$$(stamp)
 $(BUILD)/$(1)/layout/final.gds: $(BUILD)/$(1)/layout/.gds.stamp
+	cp $(2)/final.def $$(@D)/final.def
 	sed 's#/build/rfe_expander/layout/#/build/rfe_expander_padding/layout/#g' $(2)/final_layouts.txt \
 	  > $$(@D)/final_layouts.txt
 	grep -q rfe_expander_padding $$(@D)/final_layouts.txt
-	$(KLAYOUT) -zz -r $(SCRIPTS)/gds.py -rd def=$(2)/final.def -rd layouts=$$(@D)/final_layouts.txt \
+	$(KLAYOUT) -zz -r $(SCRIPTS)/gds.py -rd def=$$(@D)/final.def -rd layouts=$$(@D)/final_layouts.txt \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd empty='fake(ram|regfile)_.*' -rd out=$$@ \
 	  > $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
 endef
@@ -177,7 +179,28 @@ padding-ir-sum:
 	  $(LISTED) $(CHECKS)/ir_sum_$$top.log || failed=1; \
 	done; \
 	exit $$failed
-padding-checks: padding-flat padding-scan padding-ir-sum padding-dropin
+padding-checks: padding-flat padding-scan padding-ir-sum padding-dropin padding-top-unchanged
+
+# Each padding top's layout is its top's, byte for byte. Sign-off's frozen
+# check refuses a start whose content is the final layout itself, so it
+# cannot show these 0 changes (signoff/pending), and this comparison stands
+# in for it. PADDING_TOP_REFERENCE names other tops to compare with, to see
+# the check fail.
+PADDING_TOP_REFERENCE ?= $(call layout_dir,top)/final.def $(ECO_LAYOUT)/final.def
+.PHONY: padding-top-unchanged
+padding-top-unchanged: $(BUILD)/rfe_top_padding/layout/final.gds $(BUILD)/rfe_top_eco_padding/layout/final.gds
+	mkdir -p $(CHECKS)
+	@set -- $(PADDING_TOP_REFERENCE); misses=0; \
+	{ for top in rfe_top_padding rfe_top_eco_padding; do \
+	    if cmp -s $$1 $(BUILD)/$$top/layout/final.def; then \
+	      echo "ok: $$top layout equal to $$1"; \
+	    else \
+	      echo "MISS padding-top/$$top: its DEF differs from $$1"; misses=$$((misses + 1)); \
+	    fi; \
+	    shift; \
+	  done; echo "padding tops unchanged: $$misses misses"; } > $(CHECKS)/padding_top_unchanged.log 2>&1
+	cat $(CHECKS)/padding_top_unchanged.log
+	$(LISTED) $(CHECKS)/padding_top_unchanged.log
 
 # Sign-off's function checks on the patched copy: the padding expander, and
 # the top with it (the ECO revision's top has the same RTL)

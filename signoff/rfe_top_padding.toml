@@ -4,7 +4,7 @@ design = "build/padding/rfe_top_padding.json"
 
 [files]
 synth = "build/rfe_top/synth/1_synth.v"
-def = "build/rfe_top/layout/final.def"
+def = "build/rfe_top_padding/layout/final.def"
 gds = "build/rfe_top_padding/layout/final.gds"
 
 [[mode]]
