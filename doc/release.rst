@@ -6,7 +6,7 @@ Release 1.2
 
 Release 1.2 puts groups of spare cells into every level, so that a small functional change can be made later in the metal masks alone, and it is meant as a drop-in replacement for release 1.1. The padding change proves the spares. It is one functional change, made in metal only on the routed expander, for the revised posting decompressor, which fills the unused places of its bursts with words of kind 3 (the interface document, Padding revisions). Release 1.2 therefore has four hand-off sets instead of two. The base and ECO sets are release 1.1's two revisions with spares, and the base-padding and ECO-padding sets are the same two with the padding expander in place of the base expander.
 
-The record run and the release run of release 1.2 have not run yet, and release 1.1 (commit fe7c570) stays the release to take until they pass. The figures below come from the working-tree runs 032 (the spares) and 033 (the padding change), which took every level through GDS, the hand-off views and the drop-in comparisons and ran sign-off's timing group on the expander and the padding configurations, but not the whole sign-off. The release run will commit the checksum lists of the four sets to doc/checksums/, beside those of the earlier releases, as copies of the lists that ``make handoff`` writes into build/handoff/SET/SHA256SUMS.
+Record run 034 (a clean ``make signoff`` with ``--record`` of commit 2e838a8) gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``. ``rfe_top_padding`` passed every check but frozen, which the sign-off command cannot run on a top used unchanged (Known weaknesses). The release run of release 1.2 has not run yet, and release 1.1 (commit fe7c570) stays the release to take until it passes. The drop-in and timing figures below come from the working-tree runs 032 (the spares) and 033 (the padding change), and the sign-off figures from record run 034. The release run will commit the checksum lists of the four sets to doc/checksums/, beside those of the earlier releases, as copies of the lists that ``make handoff`` writes into build/handoff/SET/SHA256SUMS.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -122,7 +122,7 @@ Timing
      - +6.1 / +7.8
      - +7.2 / +6.9
 
-The expander's worst paths are release 1.1's, from ``rst_core_n`` to ``reset_n`` for setup and from ``hit_data[45]`` to its pin register for hold. Their cells and tree are unchanged, so only their wiring, laid out again around the groups, can have moved them. Sign-off's figures for every level, and the power of release 1.2, come from its record run.
+The expander's worst paths are release 1.1's, from ``rst_core_n`` to ``reset_n`` for setup and from ``hit_data[45]`` to its pin register for hold. Their cells and tree are unchanged, so only their wiring, laid out again around the groups, can have moved them. Record run 034 gave, at SS and FF: slice setup +7.9 ps and hold +11.8 ps, expander +7.2 and +6.9 ps, top +71.3 and +13.4 ps (shift mode +151.8 ps), ECO top +35.7 and +13.4 ps, padding expander +7.2 and +6.9 ps. The block draws 196.2 mW on the workload (slice 36.77 mW, expander 18.73 mW; goal 230 mW, release 1.1 196.6 mW), and the ECO revision 196.3 mW. The ECO revision added and moved no cell, resized 73 and rerouted 267 nets.
 
 Sign-off configurations
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,11 +140,13 @@ Known weaknesses
 - The padding tests (``test=padding`` and ``test=padding_reset``) run inside the config and reset runs, because sign-off holds a design to 12 testbench runs. ``make -f eco/padding_bench.mk padding-bench`` runs them alone.
 - At the top, cells in the narrow channels and in the places kept clear of spares lie up to 107 um from a group, and the floorplan check does not hold them to 20 um (run 032).
 - A change that connects a spare flop adds a clock sink, so the flop must be listed under its [frozen] table's except with the reason.
+- Sign-off's frozen check stops with "frozen.start is the final layout itself" on ``rfe_top_padding`` and ``rfe_top_eco_padding``, whose DEFs are their tops' routed DEFs unchanged, so it cannot show their 0 changes. Both items stand in signoff/pending with a 'tool:' reason, and ``make padding-top-unchanged`` compares each DEF with its top's byte for byte in their place (record run 034).
+- The top's worst static IR drop rose from 0.51% to 0.72% of the supply (limit 1.0% for the top), at spine cells beside the keep-out, where M1 to M5 are blocked (record run 034).
 
 Not checked, or estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off of the seven configurations, with DRC, LVS, power and IR drop, belongs to the record run and has not run yet. So release 1.2 has no power figure, and no level of it has a sign-off verdict yet. As in the earlier releases, DRC runs only on the windows that the sign-off command draws. ASAP7 ships no LVS deck, so LVS traces the metal to the cells' pins. Every figure that involves the SRAMs rests on their typical-only timing views and stated powers and is an estimate. The scan simulation shifts through every chain with zero delay, and capture was not simulated.
+As in the earlier releases, DRC runs only on the windows that the sign-off command draws. ASAP7 ships no LVS deck, so LVS traces the metal to the cells' pins. Every figure that involves the SRAMs rests on their typical-only timing views and stated powers and is an estimate. The scan simulation shifts through every chain with zero delay, and capture was not simulated.
 
 Release 1.1
 -----------
