@@ -65,5 +65,5 @@ With the references swapped it reports ``padding tops unchanged: 2 misses``, and
 Not finished when this record was written
 -----------------------------------------
 
-``rfe_top_eco_padding``'s whole sign-off and the project's checks after the seven runs (flat timing, keep-out, floorplan, SRAM clocks, IR sums, scan shift, the padding checks, bank and gate checks, power groups) were still running at 00:15 on 2026-12-25. The same checks passed on the working tree's layouts, whose hand-off is byte for byte this build's (runs 032 and 033). Since commit 2e838a8 fails on the padding tops' frozen items, the release run must start from a commit with 2d59c7f in it.
+``rfe_top_eco_padding``'s whole sign-off and the project's checks after the seven runs (flat timing, keep-out, floorplan, SRAM clocks, IR sums, scan shift, the padding checks, bank and gate checks, power groups) were still running at 00:10 on 2026-12-25. The same checks passed on the working tree's layouts, whose hand-off is byte for byte this build's (runs 032 and 033). Since commit 2e838a8 fails on the padding tops' frozen items, the release run must start from a commit with 2d59c7f in it.
 

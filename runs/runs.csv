@@ -91,3 +91,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 032,2026-12-24,ae80480,rfe_top,final,42.0,0,13.7,,0,,spares after the tree: top clk_core max tree path 430.8 ps (+23.3 against release 1.1): drop-in 2 misses a revision
 032,2026-12-24,0c6a2ff,rfe_top,final,44.8,0,13.6,,0,,clk_core port gates on copies of their tree buffers: 39 groups 663 cells 2.17%; clk_core max tree path 409.2 ps; drop-in 0 misses against releases 1.1 and 1.0
 033,2026-12-24,a87b682,rfe_expander_padding,final,5.3,0,10.0,,0,,padding change in metal: 2 spare gates; 6 nets rerouted on M2 to M4; [frozen] 10 of 10; equivalent; timing group +7.2/+6.9 ps
+034,2026-12-24,2e838a8,rfe_slice,signoff,7.9,0,11.8,,0,10646,record run of the release 1.2 candidate: SIGNOFF PASS; 36.77 mW
+034,2026-12-24,2e838a8,rfe_expander,signoff,7.2,0,6.9,,0,8212,record run: SIGNOFF PASS; 18.73 mW
+034,2026-12-24,2e838a8,rfe_top,signoff,71.3,0,13.4,,0,71762,record run: SIGNOFF PASS; block 196.24 mW; IR 0.72%
+034,2026-12-24,2e838a8,rfe_top_eco,signoff,35.7,0,13.4,,0,71762,record run: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; 73 resized; 267 nets rerouted
+034,2026-12-24,2e838a8,rfe_expander_padding,signoff,7.2,0,6.9,,0,8212,record run: SIGNOFF PASS; [frozen] 10 of 10; 6 nets rerouted
+034,2026-12-24,2e838a8,rfe_top_padding,signoff,71.3,0,13.4,,0,71762,record run: SIGNOFF FAIL on frozen only (tool refuses an unchanged layout); now listed open with make padding-top-unchanged in its place
