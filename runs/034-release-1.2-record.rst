@@ -62,8 +62,7 @@ The configuration named the top's routed DEF both as the layout and as the froze
 
 With the references swapped it reports ``padding tops unchanged: 2 misses``, and listed.py fails on both keys.
 
-Not finished when this record was written
------------------------------------------
+The rest of the run
+-------------------
 
-``rfe_top_eco_padding``'s whole sign-off and the project's checks after the seven runs (flat timing, keep-out, floorplan, SRAM clocks, IR sums, scan shift, the padding checks, bank and gate checks, power groups) were still running at 00:10 on 2026-12-25. The same checks passed on the working tree's layouts, whose hand-off is byte for byte this build's (runs 032 and 033). Since commit 2e838a8 fails on the padding tops' frozen items, the release run must start from a commit with 2d59c7f in it.
-
+make signoff stopped at ``rfe_top_padding``'s failure, after 2 hours 28 minutes, so ``rfe_top_eco_padding``'s whole sign-off and the project's checks after the seven runs did not run in it. They were run afterwards on the same build, with commit 7d1111d pulled into the clone for the padding tops' configurations and the new check (see below). The same checks had passed on the working tree's layouts, whose hand-off is byte for byte this build's (runs 032 and 033). Since commit 2e838a8 fails on the padding tops' frozen items, the release run must start from a commit with 2d59c7f in it.
