@@ -37,6 +37,10 @@ Verdicts
      - SIGNOFF FAIL: 29 checks passed, frozen failed
      - +71.3 / +13.4 ps
      - block 196.24 mW with the padding expander; levels passed on the padding expander's run
+   * - ``rfe_top_eco_padding`` (run after make signoff stopped, on the same build)
+     - SIGNOFF OPEN: 29 checks passed, frozen open in signoff/pending
+     - +35.7 / +13.4 ps
+     - block 196.27 mW
 
 Against release 1.1 (release run 031) the slice's setup moved from +9.2 to +7.9 ps and the expander's from +6.1 to +7.2 ps, and the expander's hold from +7.8 to +6.9 ps. Run 032 says what moved them: the cells and trees of both partitions are release 1.1's, and only the wiring around the spare groups differs. The top's setup moved from +82.6 to +71.3 ps and its shift-mode setup from +248.9 to +151.8 ps, since the top was placed and its tree built again against the partitions' new views.
 
@@ -66,3 +70,5 @@ The rest of the run
 -------------------
 
 make signoff stopped at ``rfe_top_padding``'s failure, after 2 hours 28 minutes, so ``rfe_top_eco_padding``'s whole sign-off and the project's checks after the seven runs did not run in it. They were run afterwards on the same build, with commit 7d1111d pulled into the clone for the padding tops' configurations and the new check (see below). The same checks had passed on the working tree's layouts, whose hand-off is byte for byte this build's (runs 032 and 033). Since commit 2e838a8 fails on the padding tops' frozen items, the release run must start from a commit with 2d59c7f in it.
+
+On that build, after the seven runs: flat timing of all four sets in both modes at SS and FF, 0 misses each; the keep-out wire check of both tops, the SRAM clock check of every level and the IR sums of all four sets, 0 misses; scan shift through every chain of every level and of the padding expander (slice 32, expander 16, top 168 chains), 0 misses; the padding sets' drop-in comparison and ``make padding-top-unchanged``, 0 misses; the bank and gate checks, 12 of 12 runs; and the power groups of every level, 0 misses (block 196.24 mW, of which the slices 147.06 mW and the expander 18.73 mW).

@@ -97,3 +97,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 034,2026-12-24,2e838a8,rfe_top_eco,signoff,35.7,0,13.4,,0,71762,record run: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; 73 resized; 267 nets rerouted
 034,2026-12-24,2e838a8,rfe_expander_padding,signoff,7.2,0,6.9,,0,8212,record run: SIGNOFF PASS; [frozen] 10 of 10; 6 nets rerouted
 034,2026-12-24,2e838a8,rfe_top_padding,signoff,71.3,0,13.4,,0,71762,record run: SIGNOFF FAIL on frozen only (tool refuses an unchanged layout); now listed open with make padding-top-unchanged in its place
+034,2026-12-25,7d1111d,rfe_top_eco_padding,signoff,35.7,0,13.4,,0,71762,record run's build after make signoff stopped: SIGNOFF OPEN (frozen listed with a tool: reason); every project check after it passed

@@ -69,6 +69,20 @@ rfe_top_eco,setup_slack_ns,0.035655
 rfe_top_eco,synth_cells,21695
 rfe_top_eco,timed_endpoints,38070
 rfe_top_eco,wire_length_um,331091
+rfe_top_eco_padding,bench_hits_per_kcycle,989
+rfe_top_eco_padding,cell_area_um2,5110.14
+rfe_top_eco_padding,core_area_um2,71762.1
+rfe_top_eco_padding,die_area_um2,71762.1
+rfe_top_eco_padding,excepted_endpoints,2618
+rfe_top_eco_padding,exceptions,16
+rfe_top_eco_padding,hold_slack_ns,0.013357
+rfe_top_eco_padding,max_delays_ns,0.7407
+rfe_top_eco_padding,period_ns,0.7407
+rfe_top_eco_padding,power_mw,196.268
+rfe_top_eco_padding,setup_slack_ns,0.035665
+rfe_top_eco_padding,synth_cells,21695
+rfe_top_eco_padding,timed_endpoints,38070
+rfe_top_eco_padding,wire_length_um,331091
 rfe_top_padding,bench_hits_per_kcycle,989
 rfe_top_padding,cell_area_um2,5110.14
 rfe_top_padding,core_area_um2,71762.1
