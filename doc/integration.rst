@@ -147,7 +147,7 @@ Release 1.1's ``hit_ready`` register is the kit's cell DFFASRHQNx1 in LVT (rtl/c
 Sign-off
 --------
 
-Release 1.2's record run 034 judged the four sets by the seven configurations in the table of sets: SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, and every check but frozen at ``rfe_top_padding``. Sign-off's frozen check refuses to compare an unchanged top with itself, so that item stands open with a 'tool:' reason and ``make padding-top-unchanged`` compares the DEFs byte for byte in its place. Its release run has not run yet, and until it passes the verdicts below, of releases 1.1 and 1.0, stand for the base and ECO revisions of those releases.
+Release 1.2's record run 034 judged the four sets by the seven configurations in the table of sets: SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, and every check but frozen at ``rfe_top_padding`` and ``rfe_top_eco_padding``. Sign-off's frozen check refuses to compare an unchanged top with itself, so that item stands open with a 'tool:' reason and ``make padding-top-unchanged`` compares the DEFs byte for byte in its place. Its release run has not run yet, and until it passes the verdicts below, of releases 1.1 and 1.0, stand for the base and ECO revisions of those releases.
 
 Release 1.1 is commit fe7c570, and release 1.0 commit 1cae452. Every level of both revisions of each release passed the whole sign-off command with its release bars (SIGNOFF PASS), release 1.1 in release run 031 and release 1.0 in run 024, each from a fresh clone of its commit, with the outline goals in force, together with the project's own checks: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan and SLVT checks and the IR drop added across levels. The README has release 1.1's figures.
 

@@ -6,7 +6,7 @@ Release 1.2
 
 Release 1.2 puts groups of spare cells into every level, so that a small functional change can be made later in the metal masks alone, and it is meant as a drop-in replacement for release 1.1. The padding change proves the spares. It is one functional change, made in metal only on the routed expander, for the revised posting decompressor, which fills the unused places of its bursts with words of kind 3 (the interface document, Padding revisions). Release 1.2 therefore has four hand-off sets instead of two. The base and ECO sets are release 1.1's two revisions with spares, and the base-padding and ECO-padding sets are the same two with the padding expander in place of the base expander.
 
-Record run 034 (a clean ``make signoff`` with ``--record`` of commit 2e838a8) gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``. ``rfe_top_padding`` passed every check but frozen, which the sign-off command cannot run on a top used unchanged (Known weaknesses). The release run of release 1.2 has not run yet, and release 1.1 (commit fe7c570) stays the release to take until it passes. The drop-in and timing figures below come from the working-tree runs 032 (the spares) and 033 (the padding change), and the sign-off figures from record run 034. The release run will commit the checksum lists of the four sets to doc/checksums/, beside those of the earlier releases, as copies of the lists that ``make handoff`` writes into build/handoff/SET/SHA256SUMS.
+Record run 034 (a clean ``make signoff`` with ``--record`` of commit 2e838a8) gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``. ``rfe_top_padding`` and ``rfe_top_eco_padding`` passed every check but frozen, which the sign-off command cannot run on a top used unchanged (Known weaknesses), and every check of the project's own passed on the record build. The release run of release 1.2 has not run yet, and release 1.1 (commit fe7c570) stays the release to take until it passes. The drop-in and timing figures below come from the working-tree runs 032 (the spares) and 033 (the padding change), and the sign-off figures from record run 034. The release run will commit the checksum lists of the four sets to doc/checksums/, beside those of the earlier releases, as copies of the lists that ``make handoff`` writes into build/handoff/SET/SHA256SUMS.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
