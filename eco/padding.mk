@@ -106,8 +106,10 @@ endef
 $(eval $(call padding_top_rules,rfe_top_padding,$(call layout_dir,top)))
 $(eval $(call padding_top_rules,rfe_top_eco_padding,$(ECO_LAYOUT)))
 
+# The padding tops are timed with the padding expander's views, so they are
+# built with them: CI's timing groups of both tops wait on this target.
 .PHONY: padding-tops
-padding-tops: $(BUILD)/rfe_top_padding/layout/final.gds $(BUILD)/rfe_top_eco_padding/layout/final.gds
+padding-tops: $(BUILD)/rfe_top_padding/layout/final.gds $(BUILD)/rfe_top_eco_padding/layout/final.gds padding-views
 
 # Hand-off sets with padding: each revision's tops and slices, and the padding
 # expander. The tops' GDS are the merged ones above.
