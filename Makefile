@@ -209,28 +209,28 @@ dropin:
 	done; \
 	exit $$failed
 
-# Every level from a clean build to GDS, the whole sign-off at each level and
-# the project's own checks. SIGNOFF_OPTIONS=--record writes the figures.
+# Every level from a clean build to GDS, the whole sign-off of all seven
+# configurations and the project's own checks. SIGNOFF_OPTIONS=--record writes
+# the figures, --release applies the release bars. Each sign-off and each group
+# of checks runs even when an earlier one fails (make -k), so that one verdict
+# hides none of the others, and make ends with an error if any failed.
 SIGNOFF_OPTIONS ?=
-.PHONY: signoff signoff-levels
+SIGNOFF_CONFIGS := $(SIGNOFF_NAMES) $(PADDING_NAMES)
+.PHONY: signoff signoff-levels $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff:
 	rm -rf $(BUILD)/rfe_slice $(BUILD)/rfe_expander $(BUILD)/rfe_top $(BUILD)/rfe_top_eco $(BUILD)/signoff \
 	  $(BUILD)/padding $(BUILD)/rfe_expander_padding $(BUILD)/rfe_top_padding $(BUILD)/rfe_top_eco_padding
 	$(MAKE) layout
 	$(MAKE) eco-gds
 	$(MAKE) handoff
-	$(MAKE) signoff-levels
-	$(MAKE) padding-signoff
-	$(MAKE) checks eco-checks padding-checks
-	$(MAKE) scan-all
-	$(MAKE) bank-checks
-	$(MAKE) power-groups padding-power-groups
+	$(MAKE) -k signoff-levels padding-signoff checks eco-checks padding-checks scan-all bank-checks \
+	  power-groups padding-power-groups
 
-signoff-levels:
-	signoff run signoff/rfe_slice.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_slice
-	signoff run signoff/rfe_expander.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_expander
-	signoff run signoff/rfe_top.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_top
-	signoff run signoff/rfe_top_eco.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_top_eco
+# One whole sign-off a configuration, in this order: a top reads its
+# partitions' reports.
+signoff-levels: $(addprefix signoff-,$(SIGNOFF_NAMES))
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	signoff run signoff/$*.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$*
 
 # CI's steps. Independent steps run side by side, TEST_JOBS at a time, each
 # with its log in build/test/, and every step runs even when another fails.

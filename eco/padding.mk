@@ -151,10 +151,7 @@ PADDING_NAMES := rfe_expander_padding rfe_top_padding rfe_top_eco_padding
 $(addprefix timing-,$(PADDING_NAMES)): timing-%:
 	signoff run signoff/$*.toml --only timing -j $(TIMING_JOBS) --out $(BUILD)/signoff-timing/$*
 .PHONY: padding-signoff
-padding-signoff:
-	signoff run signoff/rfe_expander_padding.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_expander_padding
-	signoff run signoff/rfe_top_padding.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_top_padding
-	signoff run signoff/rfe_top_eco_padding.toml -j 8 $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/rfe_top_eco_padding
+padding-signoff: $(addprefix signoff-,$(PADDING_NAMES))
 
 # The project's checks of the padding sets: flat timing of both tops with the
 # padding expander, scan shift through its chains, and the IR sum
