@@ -21,7 +21,7 @@ help:
 	@echo "make function    sign-off's lock, design, bench and mutants checks at every level"
 	@echo "make bench       the top-level testbench in Verilator"
 	@echo "make xcheck      the four-state reset simulation"
-	@echo "make bank-checks the testbench with checks bound into every bank (drain rule, clock gates, SRAM reads)"
+	@echo "make bank-checks the testbench with checks bound into every bank (drain rule, clock gates, SRAM reads, queue credits)"
 	@echo "                 and into every other clock gate (the top's register gates, the table and FIFO SRAM port gates)"
 	@echo "make scan-all    scan shift through every chain of every level's routed netlist"
 	@echo "make model       the Murphi models of the update protocol (outside CI)"

@@ -90,3 +90,14 @@ build = '''mkdir -p build/faults/table_gate_test_enable_held && cp rtl/expander/
 command = "make bank-checks BANK_CHECKS_RTL_DIR=build/faults/table_gate_test_enable_held"
 says = "u_table.u_table0.u_gate cycle"
 needs = ["rtl/expander/rfe_expander_table.sv"]
+
+# The credit check must catch expander mutant 16: bit 0 of the credit counter
+# of queue 12 (lane 3 to slice 0) stuck at 1. The copy also drops the file's
+# assertions, as the mutants check reads the RTL without them, because they
+# would otherwise stop the run before the credit check sees a full queue.
+[[fault]]
+name = "queue_credit_bit_held"
+build = '''mkdir -p build/faults/queue_credit_bit_held && cp rtl/expander/rfe_expander_credits.sv build/faults/queue_credit_bit_held/ && sed -i "s/<= next;/<= next | 3'(q == 12);/; s/<= 3'(QUEUE_DEPTH);/<= 3'(QUEUE_DEPTH) | 3'(q == 12);/; /assert property/d" build/faults/queue_credit_bit_held/rfe_expander_credits.sv'''
+command = "make bank-checks BANK_CHECKS_RTL_DIR=build/faults/queue_credit_bit_held"
+says = "expander credit 12"
+needs = ["rtl/expander/rfe_expander_credits.sv"]

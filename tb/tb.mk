@@ -37,13 +37,14 @@ bench: $(BENCH_BUILD)/obj/Vrfe_tb $(BENCH_DATA)
 	exit $$failed
 
 # Bank checks: the same testbench and runs with a checker bound into every bank,
-# and a gate check on every other clock gate (the top's register gates and the
-# table and FIFO SRAM port gates).
+# a gate check on every other clock gate (the top's register gates and the
+# table and FIFO SRAM port gates), and a credit check on every spine lane queue.
 # A file in BANK_CHECKS_RTL_DIR stands in for the RTL file of the same name, so
 # that a planted fault can run on a copy. A missing folder replaces nothing.
 BANK_CHECKS_BUILD := $(BUILD)/bank-checks
 BANK_CHECKS_RTL_DIR ?=
-BANK_CHECKS_FILES := tb/rfe_bank_checks.sv tb/rfe_bank_bind.sv tb/rfe_gate_checks.sv tb/rfe_gate_census.sv tb/rfe_gate_bind.sv
+BANK_CHECKS_FILES := tb/rfe_bank_checks.sv tb/rfe_bank_bind.sv tb/rfe_gate_checks.sv tb/rfe_gate_census.sv tb/rfe_gate_bind.sv \
+	tb/rfe_credit_checks.sv tb/rfe_credit_bind.sv
 BANK_CHECKS_RTL = $(foreach file,$(BENCH_RTL),$(or $(if $(BANK_CHECKS_RTL_DIR),$(wildcard $(BANK_CHECKS_RTL_DIR)/$(notdir $(file)))),$(file)))
 
 # The file list is rewritten only when it changes, so that a change of
@@ -75,7 +76,7 @@ bank-checks: $(BANK_CHECKS_BUILD)/obj/Vrfe_tb $(BENCH_DATA)
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-26s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) $$verdict; \
 	  if [ $$verdict = FAIL ]; then \
-	    grep -m 1 -o 'bank check slice .*\|gate check .*' $$log || grep -m 1 'BENCH FAIL\|%Error' $$log || echo "no BENCH PASS, see $$log"; \
+	    grep -m 1 -o 'bank check slice .*\|gate check .*\|credit check .*' $$log || grep -m 1 'BENCH FAIL\|%Error' $$log || echo "no BENCH PASS, see $$log"; \
 	  fi; \
 	done; \
 	exit $$failed
