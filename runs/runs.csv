@@ -98,3 +98,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 034,2026-12-24,2e838a8,rfe_expander_padding,signoff,7.2,0,6.9,,0,8212,record run: SIGNOFF PASS; [frozen] 10 of 10; 6 nets rerouted
 034,2026-12-24,2e838a8,rfe_top_padding,signoff,71.3,0,13.4,,0,71762,record run: SIGNOFF FAIL on frozen only (tool refuses an unchanged layout); now listed open with make padding-top-unchanged in its place
 034,2026-12-25,7d1111d,rfe_top_eco_padding,signoff,35.7,0,13.4,,0,71762,record run's build after make signoff stopped: SIGNOFF OPEN (frozen listed with a tool: reason); every project check after it passed
+035,2026-12-25,049a222,rfe_slice,signoff,7.9,0,11.8,0,0,10646,release run of release 1.2: SIGNOFF PASS; record check equal to run 034
+035,2026-12-25,049a222,rfe_expander,signoff,7.2,0,6.9,0,0,8212.1,release run of release 1.2: SIGNOFF PASS; record check equal to run 034
+035,2026-12-25,049a222,rfe_top,signoff,71.3,0,13.4,0,0,71762,release run of release 1.2: SIGNOFF PASS; block power 196.24 mW; drop-in 0 misses against releases 1.1 and 1.0
+035,2026-12-25,049a222,rfe_top_eco,signoff,35.7,0,13.4,0,0,71762,release run of release 1.2: SIGNOFF PASS; [frozen] 0 changes; 0 cells added or moved; 73 resized
+035,2026-12-25,049a222,rfe_expander_padding,signoff,7.2,0,6.9,0,0,8212.1,release run of release 1.2: SIGNOFF PASS; [frozen] 10 of 10; 6 nets rerouted
+035,2026-12-25,049a222,rfe_top_padding,signoff,71.3,0,13.4,0,0,71762,release run of release 1.2: SIGNOFF FAIL on frozen alone (tool: refuses an unchanged layout; open in signoff/pending); make padding-top-unchanged 0 misses
+035,2026-12-25,049a222,rfe_top_eco_padding,signoff,35.7,0,13.4,0,0,71762,release run of release 1.2: SIGNOFF FAIL on frozen alone (tool); make padding-top-unchanged 0 misses
+035,2026-12-25,049a222,all levels,release,,,,,,,release 1.2: SIGNOFF PASS at five of seven with release bars and the two padding tops' frozen tool rows failed; record equal to run 034; 10293 s; hand-off checksums equal to run 034
+035,2026-12-25,e5ff1b3,all levels,ci,,,,,,,CI before the release run on a fresh clone (default 5 steps at a time): 45 of 45 passed in 1865 s

@@ -26,6 +26,22 @@ Each release keeps the checksum lists of its hand-off packages here, two for rel
      - 1.1, ECO revision
      - fe7c570
      - the same runs; the list's own SHA-256 begins 84c30dd25bbb6f41
+   * - ``release-1.2-base.SHA256SUMS``
+     - 1.2, base set
+     - 049a222
+     - release run 035, a clean ``make signoff`` with the release bars of that commit; equal to record run 034's list of commit 2e838a8; the list's own SHA-256 begins 29ec2780c64c8d7f
+   * - ``release-1.2-eco.SHA256SUMS``
+     - 1.2, ECO set
+     - 049a222
+     - the same runs; the list's own SHA-256 begins 58021f748beedfe3
+   * - ``release-1.2-base-padding.SHA256SUMS``
+     - 1.2, base set with padding
+     - 049a222
+     - the same runs; the list's own SHA-256 begins 8d8929a98aec6d9d
+   * - ``release-1.2-eco-padding.SHA256SUMS``
+     - 1.2, ECO set with padding
+     - 049a222
+     - the same runs; the list's own SHA-256 begins 891e3bd3e3c3196a
    * - ``4045221-base.SHA256SUMS``
      - commit 4045221, base revision, first named release 1.1 and replaced by commit fe7c570
      - 4045221
@@ -35,7 +51,7 @@ Each release keeps the checksum lists of its hand-off packages here, two for rel
      - 4045221
      - the same runs; the list's own SHA-256 begins 3f44488dc4400295
    * - ``2e838a8-base.SHA256SUMS``
-     - release 1.2 candidate, base set
+     - release 1.2 candidate, base set (equal to release 1.2's)
      - 2e838a8
      - record run 034, a clean ``make signoff`` with ``--record`` of that commit; equal to the working tree's build of run 032 and 033; the list's own SHA-256 begins 29ec2780c64c8d7f
    * - ``2e838a8-eco.SHA256SUMS``
@@ -51,4 +67,4 @@ Each release keeps the checksum lists of its hand-off packages here, two for rel
      - 2e838a8
      - the same runs; the list's own SHA-256 begins 891e3bd3e3c3196a
 
-To compare a rebuild, run ``sha256sum -c`` on the list in the revision's folder under build/handoff/. Every line must say OK. Every constraint file in release 1.1's lists is byte for byte release 1.0's.
+To compare a rebuild, run ``sha256sum -c`` on the list in the revision's folder under build/handoff/. Every line must say OK. Every constraint file in the lists of releases 1.1 and 1.2 is byte for byte release 1.0's.
