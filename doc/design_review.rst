@@ -232,7 +232,7 @@ The release 1.2 plan, which puts spare cells into every level as a drop-in for r
      - Every spare is dont_touch and goes in after global placement. The tree builder stops at a dont_touch flop, and the scan stitcher, which runs right after global placement, takes a spare scan flop with a tied clock and ends on a chain with no clock at its root. A flop connected later also adds a clock sink, which [frozen] clock_tree counts.
      - high
      - The groups go in after the chains are stitched and after the tree and its repairs (flow/scripts/spares.tcl at the end of cts_shift.tcl). The flop is a plain DFFHQNx1, not dont_touch and with D and clock tied, and a change that connects one must list it under except with its reason.
-     - run 032 (the partitions' chains, tree and placement equal to release 1.1's up to the tree stage, the spares FIXED, every chain shifted through); the padding change connects no flop, and its [frozen] clock_tree item shows 0 changes (run 033)
+     - run 032 (the partitions' chains, tree and placement equal to release 1.1's up to the tree stage, the spares FIXED, every chain shifted through); the padding change connects no flop, and its [frozen] clock_tree item shows 0 changes (run 033 and release run 035)
    * - Q2
      - In the kit every drive strength has its own width and the same-footprint twins differ in their threshold implant, a base layer. A resize, a threshold swap or a repair command that adds a buffer fails base_layers. The padding gates make new short paths into ``item_valid``, where the expander has under 8 ps of hold.
      - high
@@ -242,12 +242,12 @@ The release 1.2 plan, which puts spare cells into every level as a drop-in for r
      - The interface ECO's route reran the router on the whole database and moved neighbours and clock trunks whatever their wire type, so a [frozen] layers item would fail on M4 to M6, and the usual round removes and reinserts fill, which fails base_layers.
      - high
      - The touched nets are routed in a scratch session from the DEF with every other net held as special wiring, shape for shape (flow/scripts/route_held.tcl), and their wires are spliced into the patched DEF (flow/scripts/splice_routes.py). The patch may read and move only nets routed on M4 and below. Fill is never removed.
-     - run 033 (6 nets routed with 0 violations, [frozen] 10 of 10 with M5, M6, V4 and V5 held)
+     - run 033 (6 nets routed with 0 violations, [frozen] 10 of 10 with M5, M6, V4 and V5 held); release run 035 (the same, SIGNOFF PASS at ``rfe_expander_padding`` with the release bars)
    * - Q4
      - Against release 1.0 the top's ``clk_score`` max tree path is already 18.3 ps early against 20 ps, and it follows the FIFO read gates' leaves, where the plan put its densest spares. A comparison against release 1.1 alone would let it drift to about 38 ps from the timing that the chip first closed on.
      - medium
      - The base layers are compared with release 1.1 and with release 1.0. Spares stay out of the FIFO SRAMs' pin channels and the top's narrow channels, and the ``clk_score`` figure is recorded in every run that moves the spine.
-     - run 032 (``clk_score`` max tree path 153.8 ps against 171.0 in release 1.0 and 152.7 in release 1.1)
+     - run 032 (``clk_score`` max tree path 153.8 ps against 171.0 in release 1.0 and 152.7 in release 1.1); release run 035 (154.4 ps after the port gates' own buffers, 0 misses in both revisions against releases 1.1 and 1.0)
    * - Q5
      - The plan put padding gates on whatever waits for a status credit. In the issue stage that is ``status_fire`` into the pop, count and advance logic, the path that the module registers because it is late, with +6.1 ps of setup at SS, from spares up to 15 um away.
      - medium
@@ -257,7 +257,7 @@ The release 1.2 plan, which puts spare cells into every level as a drop-in for r
      - Release 1.1's new gate groups had no check of their own: the top's register gates and the table and FIFO SRAM port gates. The mutants that hold the FIFO write data gate open (top 94) and table 0's port gate open (expander 4) survived.
      - medium
      - The gate checks (tb/rfe_gate_checks.sv, run by ``make bank-checks``) see each of the 47 gates outside the banks give no edge in an idle cycle and one in every used cycle, and a census fails a gate with no check.
-     - the sign-off faults ``fifo_beat_gate_held_open`` and ``table_gate_test_enable_held``, which fail every bench run; both mutants still survive sign-off's own mutant check, whose bench cannot reach inside the design (tests/cases/README.rst, Mutants)
+     - the sign-off faults ``fifo_beat_gate_held_open`` and ``table_gate_test_enable_held``, which fail every bench run (faults passed at both levels in release run 035); both mutants still survive sign-off's own mutant check, whose bench cannot reach inside the design (tests/cases/README.rst, Mutants)
    * - Q7
      - flow/checks/power_groups.py counted a partition at the figure of whatever report lay beside the top's, which may be of another build.
      - low

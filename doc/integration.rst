@@ -5,7 +5,7 @@ Hopkinsia-RFE sits between the posting decompressor, which drives the hit stream
 
 Two revisions are delivered, because the chip's revised floorplan waits for the package team's approval of the new bump map. The base revision has the feature stream on the east edge. The ECO revision moves it to the east half of the north edge and tightens the stream budgets. Both have the same outline, partitions, supply straps and every other pin.
 
-From release 1.2 each revision also comes with the padding expander, for the revised posting decompressor, which fills the unused places of its bursts with words of kind 3 (the interface document, Padding revisions). The padding change is made in metal only, inside the expander, so a padding set has the same abstracts, pins and constraints as the set it is made from. Release 1.2 is in preparation, and release 1.1 (commit fe7c570) stays the release to take until release 1.2's record run and release run pass.
+From release 1.2 each revision also comes with the padding expander, for the revised posting decompressor, which fills the unused places of its bursts with words of kind 3 (the interface document, Padding revisions). The padding change is made in metal only, inside the expander, so a padding set has the same abstracts, pins and constraints as the set it is made from. Release 1.2 is commit 049a222 (release run 035).
 
 Outline and pins
 ----------------
@@ -134,22 +134,22 @@ Every set holds the folders ``rfe_slice``, ``rfe_expander`` and ``rfe_top`` with
 
 LEVEL is ``rfe_slice``, ``rfe_expander`` or ``rfe_top``, and the make targets take the short names (``slice``, ``expander``, ``top``). Each Liberty view is written in a session of its own with one corner loaded, from constraints without the ports' driving cell, so that the fast view keeps the fast clock-to-output. The constraints are read with the level's folder as the working directory. They source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the port budgets count from.
 
-The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of each release, for release 1.1 record run 030's and release run 031's and for release 1.0 the release run's and a CI run's (run 024), gave byte-identical checksum lists for both revisions, 31 files each. Each release's two lists are kept in doc/checksums/, so that a rebuild of its commit can be checked with ``sha256sum -c``. Release 1.2's release run will add the lists of its four sets there.
+The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of each release, for release 1.1 record run 030's and release run 031's and for release 1.0 the release run's and a CI run's (run 024), gave byte-identical checksum lists for both revisions, 31 files each. For release 1.2 record run 034's and release run 035's builds gave byte-identical lists for all four sets. Each release's lists are kept in doc/checksums/, two for releases 1.0 and 1.1 and four for release 1.2, so that a rebuild of its commit can be checked with ``sha256sum -c``.
 
 Between a set and its padding set only the expander differs, and only in metal. The padding change's six rerouted nets use M1 to M4 and V1 to V3, every cell, fill included, keeps its master and place, and M5, M6, V4 and V5 are unchanged (run 033). The expander has no wiring above M6. So moving from a set to its padding set needs new masks for M1 to M4 and V1 to V3 only, and they differ from the other set's only over the expander's area.
 
 Release 1.1 (commit fe7c570) drops in for release 1.0 with the same outline, pins and constraint files. ``make dropin`` compares a build's hand-off with release 1.0's, built from its own commit in a separate clone. On release run 031's build it found 0 misses in both revisions: every abstract is equal to release 1.0's, every constraint file is byte for byte release 1.0's, and the top's clock tree paths and ports' timing hold within 20 ps. At the top at SS, ``clk_core``'s insertion is up to 9.8 ps later and ``clk_score``'s up to 18.3 ps earlier, and the functional ports' timing moves by a common +10.4 ps (``clk_core``) and -10.7 ps (``clk_score``; ECO revision -7.2 ps). Commit 4045221, first named release 1.1, had a combinational arc from ``rst_core_n`` to ``hit_ready`` in the top's timing views and three more constraint lines; fe7c570 replaces it, and the release notes say what differs.
 
-Release 1.2's base and ECO sets drop in for release 1.1 and for release 1.0. On run 032's build both revisions found 0 misses against each, with every abstract and constraint file equal. At the top at SS, ``clk_score``'s max tree path is 16.6 ps earlier than release 1.0's, and the functional ports' timing moves by a common +1.9 ps (``clk_core``) and +2.6 ps (``clk_score``) against release 1.1. The padding sets found 0 misses against the base and ECO sets of the same build (``make padding-dropin``, runs 032 and 033).
+Release 1.2's base and ECO sets drop in for release 1.1 and for release 1.0. On run 032's build and again on release run 035's, both revisions found 0 misses against each, with every abstract and constraint file equal. At the top at SS, ``clk_score``'s max tree path is 16.6 ps earlier than release 1.0's, and the functional ports' timing moves by a common +1.9 ps (``clk_core``) and +2.6 ps (``clk_score``) against release 1.1. The padding sets found 0 misses against the base and ECO sets of the same build (``make padding-dropin``, runs 032, 033 and 035).
 
 Release 1.1's ``hit_ready`` register is the kit's cell DFFASRHQNx1 in LVT (rtl/common/rfe_reset_flop.sv). A chip-level simulation of the RTL needs a model of that cell whose clear acts at its level, as the kit's model and sign-off's model from the Liberty do, or ``hit_ready`` can keep its power-up value up to the first clock edge when the core reset is asserted from power-up.
 
 Sign-off
 --------
 
-Release 1.2's record run 034 judged the four sets by the seven configurations in the table of sets: SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, and every check but frozen at ``rfe_top_padding`` and ``rfe_top_eco_padding``. Sign-off's frozen check refuses to compare an unchanged top with itself, so that item stands open with a 'tool:' reason and ``make padding-top-unchanged`` compares the DEFs byte for byte in its place. Its release run has not run yet, and until it passes the verdicts below, of releases 1.1 and 1.0, stand for the base and ECO revisions of those releases.
+Release 1.2 is commit 049a222. Its release run 035, one ``make signoff`` with the sign-off command's release bars from a fresh clone of that commit, judged the four sets by the seven configurations in the table of sets. It gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, with every figure equal to record run 034's, together with the project's own checks on all four sets: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan, spare and SLVT checks, the IR drop added across levels and the drop-in comparisons. ``rfe_top_padding`` and ``rfe_top_eco_padding`` are not signed off. Each passed 30 checks and failed only frozen, which the command cannot run on a top used unchanged, and which stands open with a 'tool:' reason. ``make padding-top-unchanged`` found each padding top's DEF byte for byte the signed-off base or ECO top's. The README has release 1.2's figures.
 
-Release 1.1 is commit fe7c570, and release 1.0 commit 1cae452. Every level of both revisions of each release passed the whole sign-off command with its release bars (SIGNOFF PASS), release 1.1 in release run 031 and release 1.0 in run 024, each from a fresh clone of its commit, with the outline goals in force, together with the project's own checks: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan and SLVT checks and the IR drop added across levels. The README has release 1.1's figures.
+Release 1.1 is commit fe7c570, and release 1.0 commit 1cae452. Every level of both revisions of each release passed the whole sign-off command with its release bars (SIGNOFF PASS), release 1.1 in release run 031 and release 1.0 in run 024, each from a fresh clone of its commit, with the outline goals in force, together with the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -158,14 +158,20 @@ Release 1.1 is commit fe7c570, and release 1.0 commit 1cae452. Every level of bo
      - Base revision
      - ECO revision
    * - ``rfe_slice``
-     - SIGNOFF PASS, run 031 (release 1.0: run 024)
+     - SIGNOFF PASS, run 035 (release 1.1: run 031, release 1.0: run 024)
      - the base's
    * - ``rfe_expander``
-     - SIGNOFF PASS, run 031 (release 1.0: run 024)
+     - SIGNOFF PASS, run 035 (release 1.1: run 031, release 1.0: run 024)
      - the base's
    * - ``rfe_top``
-     - SIGNOFF PASS, run 031 (release 1.0: run 024)
-     - SIGNOFF PASS as ``rfe_top_eco``, run 031 (release 1.0: run 024)
+     - SIGNOFF PASS, run 035 (release 1.1: run 031, release 1.0: run 024)
+     - SIGNOFF PASS as ``rfe_top_eco``, run 035 (release 1.1: run 031, release 1.0: run 024)
+   * - padding expander (release 1.2)
+     - SIGNOFF PASS as ``rfe_expander_padding``, run 035
+     - the same
+   * - top with the padding expander (release 1.2)
+     - not signed off: ``rfe_top_padding`` failed frozen alone (tool), run 035
+     - not signed off: ``rfe_top_eco_padding`` failed frozen alone (tool), run 035
 
 The ECO is a script on the routed base top (eco/top.tcl). It changes only the following, and its sign-off's [frozen] table found no other change against the base's routed layout: ports, clock tree, logic, placement, outline, pins and pin order are unchanged except for the moved pins.
 
@@ -177,9 +183,9 @@ The ECO is a script on the routed base top (eco/top.tcl). It changes only the fo
    * - feature pins moved to the north edge
      - 260
    * - nets whose wiring changed, as the [frozen] check counts them (the 260 feature nets among them)
-     - 269 in release 1.1 (283 in release 1.0)
+     - 267 in release 1.2, 269 in release 1.1 (283 in release 1.0)
    * - port buffers swapped to their SLVT twins, same footprint
-     - 82 in release 1.1 (61 in release 1.0)
+     - 73 in release 1.2, 82 in release 1.1 (61 in release 1.0)
    * - cells added or moved
      - 0
 

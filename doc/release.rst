@@ -6,7 +6,11 @@ Release 1.2
 
 Release 1.2 puts groups of spare cells into every level, so that a small functional change can be made later in the metal masks alone, and it is meant as a drop-in replacement for release 1.1. The padding change proves the spares. It is one functional change, made in metal only on the routed expander, for the revised posting decompressor, which fills the unused places of its bursts with words of kind 3 (the interface document, Padding revisions). Release 1.2 therefore has four hand-off sets instead of two. The base and ECO sets are release 1.1's two revisions with spares, and the base-padding and ECO-padding sets are the same two with the padding expander in place of the base expander.
 
-Record run 034 (a clean ``make signoff`` with ``--record`` of commit 2e838a8) gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``. ``rfe_top_padding`` and ``rfe_top_eco_padding`` passed every check but frozen, which the sign-off command cannot run on a top used unchanged (Known weaknesses), and every check of the project's own passed on the record build. The release run of release 1.2 has not run yet, and release 1.1 (commit fe7c570) stays the release to take until it passes. The drop-in and timing figures below come from the working-tree runs 032 (the spares) and 033 (the padding change), and the sign-off figures from record run 034. The release run will commit the checksum lists of the four sets to doc/checksums/, beside those of the earlier releases, as copies of the lists that ``make handoff`` writes into build/handoff/SET/SHA256SUMS.
+Release 1.2 is commit 049a222, signed off by release run 035 (runs/035-release-1.2.rst): one ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of that commit with an empty build folder. It gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, with every recorded figure equal to record run 034's (commit 2e838a8, the same design and flow), and every check of the project's own passed. The base and ECO sets are therefore signed off at every level, and so is the padding expander.
+
+``rfe_top_padding`` and ``rfe_top_eco_padding`` passed 30 checks each and failed only frozen, which the sign-off command cannot run on a top used unchanged (Known weaknesses). Under the release bars an open item fails, so these two are not signed off, and ``make signoff`` ended with an error. ``make padding-top-unchanged`` found each padding top's DEF byte for byte its top's. A chip team that takes a padding set takes the signed-off base or ECO top with the signed-off padding expander.
+
+The four checksum lists of the release run's build are byte for byte record run 034's, and they are kept in doc/checksums/ as ``release-1.2-base``, ``-eco``, ``-base-padding`` and ``-eco-padding.SHA256SUMS``, copies of the lists that ``make handoff`` writes into build/handoff/SET/SHA256SUMS. The drop-in and timing figures below come from the working-tree runs 032 (the spares) and 033 (the padding change) and were repeated on the release run's build.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -136,17 +140,17 @@ Known weaknesses
 - The expander has the slimmest sign-off margins of the block, setup +7.2 ps and hold +6.9 ps in sign-off's timing group (run 032).
 - As in release 1.1, a chip-level simulation of the RTL needs a model of the ``hit_ready`` register's cell (DFFASRHQNx1) whose clear acts at its level.
 - Top mutant 94 and expander mutant 4 are caught by the gate checks, but they still survive sign-off's own mutant check, whose testbench cannot reach inside the design.
-- With a second draw of mutants (seed 2), the padding expander's mutant 16, bit 0 of the credit counter of lane 3 to slice 0 stuck at 1, survived the patched testbench.
+- With a second draw of mutants (seed 2), the padding expander's mutant 16, bit 0 of the credit counter of lane 3 to slice 0 stuck at 1, survived the patched testbench, because no spine lane queue ever fills on its runs. After the release, commit 2fbdcf6 added a credit check to ``make bank-checks`` that holds each queue until it fills, and it catches mutant 16 on a copy (and the gate checks catch mutant 99 of that draw). The mutant still survives sign-off's own mutant check, and release 1.2's commit does not hold the credit check.
 - The padding tests (``test=padding`` and ``test=padding_reset``) run inside the config and reset runs, because sign-off holds a design to 12 testbench runs. ``make -f eco/padding_bench.mk padding-bench`` runs them alone.
 - At the top, cells in the narrow channels and in the places kept clear of spares lie up to 107 um from a group, and the floorplan check does not hold them to 20 um (run 032).
 - A change that connects a spare flop adds a clock sink, so the flop must be listed under its [frozen] table's except with the reason.
-- Sign-off's frozen check stops with "frozen.start is the final layout itself" on ``rfe_top_padding`` and ``rfe_top_eco_padding``, whose DEFs are their tops' routed DEFs unchanged, so it cannot show their 0 changes. Both items stand in signoff/pending with a 'tool:' reason, and ``make padding-top-unchanged`` compares each DEF with its top's byte for byte in their place (record run 034).
+- Sign-off's frozen check stops with "frozen.start is the final layout itself" on ``rfe_top_padding`` and ``rfe_top_eco_padding``, whose DEFs are their tops' routed DEFs unchanged, so it cannot show their 0 changes. Both items stand in signoff/pending with a 'tool:' reason, and ``make padding-top-unchanged`` compares each DEF with its top's byte for byte in their place (record run 034). The sign-off command's version 1.6d refuses it too. Under the release bars the open item fails, so both padding tops are not signed off (release run 035).
 - The top's worst static IR drop rose from 0.51% to 0.72% of the supply (limit 1.0% for the top), at spine cells beside the keep-out, where M1 to M5 are blocked (record run 034).
 
 Not checked, or estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-As in the earlier releases, DRC runs only on the windows that the sign-off command draws. ASAP7 ships no LVS deck, so LVS traces the metal to the cells' pins. Every figure that involves the SRAMs rests on their typical-only timing views and stated powers and is an estimate. The scan simulation shifts through every chain with zero delay, and capture was not simulated.
+As in the earlier releases, DRC runs only on the windows that the sign-off command draws. ASAP7 ships no LVS deck, so LVS traces the metal to the cells' pins. Every figure that involves the SRAMs rests on their typical-only timing views and stated powers and is an estimate. The scan simulation shifts through every chain with zero delay, and capture was not simulated. CI was not run beside the release run. Before it, CI passed 45 of 45 steps on a fresh clone of commit e5ff1b3, whose design and flow are the release's (run 035).
 
 Release 1.1
 -----------
