@@ -138,6 +138,7 @@ Known weaknesses
 
 - The top's ``clk_score`` max tree path is 16.6 ps earlier than release 1.0's (154.4 against 171.0 ps, run 032), against the 20 ps tolerance. It is still the figure with the least room.
 - The expander has the slimmest sign-off margins of the block, setup +7.2 ps and hold +6.9 ps in sign-off's timing group (run 032).
+- Flat timing across the levels has +7.4 ps of setup at SS, inside slice 0's bank 7, against +11.8 ps in release 1.1, and the hit input's ECO budget has +46.4 ps against +54.8 ps (release run 035). The top was placed again against the partitions' new views, and the slice lost 1.3 ps of its own setup.
 - As in release 1.1, a chip-level simulation of the RTL needs a model of the ``hit_ready`` register's cell (DFFASRHQNx1) whose clear acts at its level.
 - Top mutant 94 and expander mutant 4 are caught by the gate checks, but they still survive sign-off's own mutant check, whose testbench cannot reach inside the design.
 - With a second draw of mutants (seed 2), the padding expander's mutant 16, bit 0 of the credit counter of lane 3 to slice 0 stuck at 1, survived the patched testbench, because no spine lane queue ever fills on its runs. After the release, commit 2fbdcf6 added a credit check to ``make bank-checks`` that holds each queue until it fills, and it catches mutant 16 on a copy (and the gate checks catch mutant 99 of that draw). The mutant still survives sign-off's own mutant check, and release 1.2's commit does not hold the credit check.
