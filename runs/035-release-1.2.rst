@@ -175,7 +175,7 @@ The partitions' views were also read for the trap in the sign-off command's clos
 CI
 --
 
-``.ci/run`` ran in a fresh clone of commit e5ff1b3 before this run, with an empty HOME and a bare environment, and passed 45 of 45 steps in 1,865 s. The release commit adds only ``make signoff``'s change and a pending reason's wording to it, which no CI step uses.
+``.ci/run`` ran in a fresh clone of commit e5ff1b3 before this run, with an empty HOME and a bare environment, and passed 45 of 45 steps in 1,865 s. The release commit adds only ``make signoff``'s change and a pending reason's wording to it, which no CI step uses. After this run, ``.ci/run`` in the same way on a fresh clone of commit 2fbdcf6, which adds the credit check to the bank checks, passed 45 of 45 steps in 1,552 s (bank checks 373 s).
 
 Not checked here
 ----------------

@@ -107,3 +107,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 035,2026-12-25,049a222,rfe_top_eco_padding,signoff,35.7,0,13.4,0,0,71762,release run of release 1.2: SIGNOFF FAIL on frozen alone (tool); make padding-top-unchanged 0 misses
 035,2026-12-25,049a222,all levels,release,,,,,,,release 1.2: SIGNOFF PASS at five of seven with release bars and the two padding tops' frozen tool rows failed; record equal to run 034; 10293 s; hand-off checksums equal to run 034
 035,2026-12-25,e5ff1b3,all levels,ci,,,,,,,CI before the release run on a fresh clone (default 5 steps at a time): 45 of 45 passed in 1865 s
+035,2026-12-25,2fbdcf6,all levels,ci,,,,,,,CI after the release run on a fresh clone with the credit check in the bank checks: 45 of 45 passed in 1552 s
