@@ -79,7 +79,7 @@ EQUIV_RUNS := slice expander top eco
 .PHONY: $(addprefix equiv-final-,$(EQUIV_RUNS))
 equiv-all: $(addprefix equiv-final-,$(EQUIV_RUNS))
 equiv-final-eco:
-	$(MAKE) equiv-rfe_top EQ_NETLIST=$(BUILD)/rfe_top_eco/layout/final.v EQ_OUT=$(BUILD)/rfe_top_eco/eqcheck
+	$(MAKE) equiv-rfe_top EQ_NETLIST=$(BUILD)/rfe_top_eco/layout/final.v EQ_OUT=$(BUILD)/rfe_top_eco/equiv
 $(addprefix equiv-final-,slice expander top): equiv-final-%:
 	$(MAKE) equiv-rfe_$* EQ_NETLIST=$(BUILD)/rfe_$*/layout/final.v
 
