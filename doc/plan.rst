@@ -30,7 +30,7 @@ A bank row is {slot, bin[9:7]}, so a bank holds 16 documents of 32 bins each. Th
 
 When a document's last hit has issued, the expander sends a close cycle that puts a marker into all 32 lane queues. A slice waits until the marker has reached the head of all eight of its lanes, then puts a marker into every bank's conflict queue behind that bank's entries. It reports the slot drained once every bank's marker has left the write stage. When all four slices have reported, the readout sequencer in the spine reads the 64 beats. For beat k every slice reads and clears bank k[2:0] XOR k[5:3], row {slot, k[5:3]}, which is the same mapping as for the increments. The readout read takes priority at the bank's read port and the write stage writes zero. When the last beat is in the FIFO the slot is released to the expander, so a slot is never reused before it is clear.
 
-Status records go from the expander to the spine in the same order as the close cycles, through one record order queue. The readout sequencer takes records from its head, so records leave in the order of the words that caused them.
+Status records go from the expander to the spine in the same order as the close cycles, through one record order queue. The readout sequencer takes records from its head, so records leave in the order of the words that caused them. The queue holds 21 entries: a close for each of the 16 slots, one for each of the expander's four status credits, and the status record being committed. That record's credit goes back when its beat is written, but its entry leaves only at its commit, which waits while a score reset is seen, so a fifth status record can arrive meanwhile.
 
 Update protocol
 ---------------

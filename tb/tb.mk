@@ -11,7 +11,8 @@ BENCH_DATA := $(wildcard tests/cases/*.hex)
 
 # one entry a run, commas between plusargs
 BENCH_RUNS := test=workload,seed=1 test=random,seed=2 test=config,seed=3 test=lane_stream test=collide \
-	test=directed test=bins test=slots test=protocol test=reset_core,seed=4 test=reset_score,seed=5 test=reset_both,seed=6
+	test=directed test=bins test=slots test=protocol test=reset_core,seed=4 test=reset_score,seed=5 test=reset_both,seed=6 \
+	test=protocol,case=tests/cases/status_commit_during_score_reset.hex
 BENCH_PERIOD_NS := 0.7407
 
 $(BENCH_BUILD)/obj/Vrfe_tb: $(BENCH_RTL) $(BENCH_FILES)
@@ -26,7 +27,7 @@ $(BENCH_BUILD)/obj/Vrfe_tb: $(BENCH_RTL) $(BENCH_FILES)
 bench: $(BENCH_BUILD)/obj/Vrfe_tb $(BENCH_DATA)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_BUILD)/$$run.log; \
+	  log=$(BENCH_BUILD)/$$(echo $$run | tr / _).log; \
 	  start=$$(date +%s.%N); \
 	  $< $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
@@ -68,7 +69,7 @@ $(BANK_CHECKS_BUILD)/obj/Vrfe_tb: $(BANK_CHECKS_RTL) $(BENCH_FILES) $(BANK_CHECK
 bank-checks: $(BANK_CHECKS_BUILD)/obj/Vrfe_tb $(BENCH_DATA)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(BANK_CHECKS_BUILD)/$$run.log; \
+	  log=$(BANK_CHECKS_BUILD)/$$(echo $$run | tr / _).log; \
 	  start=$$(date +%s.%N); \
 	  $< $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \

@@ -17,9 +17,13 @@ module rfe_record_order_queue
   input  logic                 pop
 );
 
-  // every slot can wait closed, and the expander holds four status credits
+  // Every slot can wait closed, and the expander holds four status credits.
+  // A status record's credit goes back when its beat is written, but its
+  // entry leaves only at its commit, which waits while a score reset is seen,
+  // so one more status record can arrive while it waits.
   localparam int STATUS_CREDITS = 4;
-  localparam int DEPTH = NUM_SLOTS + STATUS_CREDITS;
+  localparam int COMMITTING = 1;
+  localparam int DEPTH = NUM_SLOTS + STATUS_CREDITS + COMMITTING;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
