@@ -131,7 +131,7 @@ The SRAMs' timing views are typical only, so they carry a 10% derate and every f
 Output FIFO
 -----------
 
-The FIFO is four two-clock SRAMs side by side, one per slice, 256 bits wide and 128 beats (two histograms) deep. A descriptor FIFO of eight entries in flops holds, for each record, whether it is a status record and the address of its end. Only the descriptor write pointer crosses to ``clk_score``, in Gray code through two flops. It steps by one per record, so a sample taken while it changes is either the old or the new value. The read side takes each record's end from its descriptor. A beat pointer that jumped by 64 at a histogram's commit would change two Gray bits at once and could be sampled as a value it never held, which is why it does not cross. The descriptor read pointer steps by one record and crosses back in Gray code. The write side follows it one step per cycle and frees space up to its own copy of each record's end address, so no beat pointer crosses in either direction. A beat pointer would jump during a score reset's discard.
+The FIFO is four two-clock SRAMs side by side, one per slice, 256 bits wide and 128 beats (two histograms) deep. A descriptor FIFO of eight entries in flops holds, for each record, whether it is a status record and the address of its end. Only the descriptor write pointer crosses to ``clk_score``, in Gray code through two flops. It steps by one per record, so a sample taken while it changes is either the old or the new value. The read side takes each record's end from its descriptor. A beat pointer that jumped by 64 at a histogram's commit would change two Gray bits at once and could be sampled as a value it never held, which is why it does not cross. The descriptor read pointer steps by one record and crosses back in Gray code, from a register that follows it one ``clk_score`` edge later, at the edge that reads the record's last beat from the SRAM. So the write side takes a record's place only once all of it has been read, at any ratio of the two clocks. The write side follows it one step per cycle and frees space up to its own copy of each record's end address, so no beat pointer crosses in either direction. A beat pointer would jump during a score reset's discard.
 
 Clocks
 ------

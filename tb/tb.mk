@@ -12,7 +12,8 @@ BENCH_DATA := $(wildcard tests/cases/*.hex)
 # one entry a run, commas between plusargs
 BENCH_RUNS := test=workload,seed=1 test=random,seed=2 test=config,seed=3 test=lane_stream test=collide \
 	test=directed test=bins test=slots test=protocol test=reset_core,seed=4 test=reset_score,seed=5 test=reset_both,seed=6 \
-	test=protocol,case=tests/cases/status_commit_during_score_reset.hex
+	test=protocol,case=tests/cases/status_commit_during_score_reset.hex test=slots,period_ns=0.0111
+# clk_core's period in ns, for every run that gives none of its own
 BENCH_PERIOD_NS := 0.7407
 
 $(BENCH_BUILD)/obj/Vrfe_tb: $(BENCH_RTL) $(BENCH_FILES)
@@ -29,7 +30,8 @@ bench: $(BENCH_BUILD)/obj/Vrfe_tb $(BENCH_DATA)
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_BUILD)/$$(echo $$run | tr / _).log; \
 	  start=$$(date +%s.%N); \
-	  $< $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  case $$run in *period_ns=*) period=;; *) period=+period_ns=$(BENCH_PERIOD_NS);; esac; \
+	  $< $$(echo "+$$run" | sed 's/,/ +/g') $$period > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then verdict=pass; else verdict=FAIL; failed=1; fi; \
@@ -71,7 +73,8 @@ bank-checks: $(BANK_CHECKS_BUILD)/obj/Vrfe_tb $(BENCH_DATA)
 	for run in $(BENCH_RUNS); do \
 	  log=$(BANK_CHECKS_BUILD)/$$(echo $$run | tr / _).log; \
 	  start=$$(date +%s.%N); \
-	  $< $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  case $$run in *period_ns=*) period=;; *) period=+period_ns=$(BENCH_PERIOD_NS);; esac; \
+	  $< $$(echo "+$$run" | sed 's/,/ +/g') $$period > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then verdict=pass; else verdict=FAIL; failed=1; fi; \

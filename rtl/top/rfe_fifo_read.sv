@@ -5,7 +5,10 @@
 // the descriptor, which has been stable since before the pointer stepped.
 // During a score reset alone every descriptor seen is dropped, one a cycle,
 // with the beat pointer moved to its end. The descriptor read pointer goes
-// back to the write side in Gray code.
+// back to the write side in Gray code one edge after it steps, at the edge
+// that reads a record's last beat from the SRAM, so the write side can take
+// a record's place only once all of it has been read, whatever the clocks'
+// ratio.
 module rfe_fifo_read
   import rfe_pkg::*;
 #(
@@ -71,7 +74,6 @@ module rfe_fifo_read
   always_ff @(posedge clk) begin
     if (both_reset) begin
       descriptor_read <= '0;
-      descriptor_read_gray <= '0;
       read_beat <= '0;
       read_beat_next <= BEAT_POINTER_BITS'(1);
     end else if (!reset_n) begin
@@ -79,15 +81,23 @@ module rfe_fifo_read
         read_beat <= head_end[6:0];
         read_beat_next <= head_end_next;
         descriptor_read <= descriptor_read_next;
-        descriptor_read_gray <= descriptor_read_next ^ (descriptor_read_next >> 1);
       end
     end else if (read_request) begin
       read_beat <= read_beat_next[6:0];
       read_beat_next <= read_beat_next + 1'b1;
       if (head_last) begin
         descriptor_read <= descriptor_read_next;
-        descriptor_read_gray <= descriptor_read_next ^ (descriptor_read_next >> 1);
       end
+    end
+  end
+
+  // A record's place is given back one edge after the request of its last
+  // beat, at the edge that reads that beat from the SRAM.
+  always_ff @(posedge clk) begin
+    if (both_reset) begin
+      descriptor_read_gray <= '0;
+    end else begin
+      descriptor_read_gray <= descriptor_read ^ (descriptor_read >> 1);
     end
   end
 
