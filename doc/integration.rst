@@ -41,7 +41,7 @@ The keep-out of 40 x 30 um at (96.0, 94.7) to (136.0, 124.7) is free of cells, w
 Clocks and budgets
 ------------------
 
-``clk_core`` runs at 1.35 GHz and ``clk_score`` at 1.1 GHz, asynchronous to each other. Each has its own tree from its pin. The port budgets count from the mean clock arrival at the block's port registers, so the block's insertion delay (about 376 ps for ``clk_core`` at the slow corner) cancels against the chip's balancing of the same clock. Every port expects a driver no stronger than ``BUFx4_ASAP7_75t_R`` and a load of 5 fF.
+``clk_core`` runs at 1.35 GHz and ``clk_score`` at 1.1 GHz, asynchronous to each other. Which clocks may run slower or pause is in the interface document (Ports). Each has its own tree from its pin. The port budgets count from the mean clock arrival at the block's port registers, so the block's insertion delay (about 376 ps for ``clk_core`` at the slow corner) cancels against the chip's balancing of the same clock. Every port expects a driver no stronger than ``BUFx4_ASAP7_75t_R`` and a load of 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ Clocks and budgets
 Resets and test
 ---------------
 
-Both resets are asynchronous pins, active low, each with a synchronizer inside the block. Hold each for at least 14.8 ns with both clocks running, and make two overlapping resets overlap by at least that much. After ``rst_core_n`` rises the block clears its histogram banks, and ``hit_ready`` rises 163 ``clk_core`` cycles later. The expansion tables are not cleared by any reset and must be written before use.
+Both resets are asynchronous pins, active low, each with a synchronizer inside the block. Their minimum length, the rules for two resets that overlap or follow each other, and the first ``clk_core`` edge that can take a word after a core reset are in the interface document (Resets). After ``rst_core_n`` rises the block clears its histogram banks before it takes a word. The expansion tables are not cleared by any reset and must be written before use.
 
 In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 200 MHz. The 168 chains hold at most 400 flops each. Chains 21 to 23 are on ``clk_score``, and every other chain on ``clk_core``. In test mode the reset synchronizers pass the reset pins straight through.
 

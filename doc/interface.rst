@@ -97,7 +97,9 @@ Ports
      - shift
      - scan chain outputs
 
-Both streams follow the usual valid/ready rules. The sender must hold ``hit_valid`` and ``hit_data`` until the word is taken. ``feat_valid`` and the beat stay until the beat is taken, and ``feat_valid`` never depends on ``feat_ready``. The block can take one word per ``clk_core`` cycle and send one beat per ``clk_score`` cycle.
+Either clock may run below its rated frequency, in any ratio, and ``clk_core`` may pause. ``clk_score`` must keep running while ``rst_score_n`` is high.
+
+Both streams follow the usual valid/ready rules. The sender must hold ``hit_valid`` and ``hit_data`` until the word is taken. ``feat_valid`` and the beat stay until the beat is taken, and ``feat_valid`` never depends on ``feat_ready``. The block can take one word per ``clk_core`` cycle and send one beat per ``clk_score`` cycle. Status records are written into the FIFO one every three ``clk_core`` cycles, and a long run of configuration packets is taken at that rate. While ``feat_ready`` is high, the beats of a record leave in consecutive ``clk_score`` cycles.
 
 Input words
 -----------
@@ -125,7 +127,9 @@ Bits [127:126] of ``hit_data`` give the kind of the word.
 
 In the padding revisions a word of kind 3 is a padding word instead, which returns nothing (see Padding revisions below).
 
-A hit carries these fields. Bits [125:64] are ignored.
+Bits that no field names are ignored in every kind of word.
+
+A hit carries these fields.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +152,7 @@ A table write header carries the row in bits [7:0] and the table in bit [8]. Tab
 Documents and slots
 -------------------
 
-A document is open from its first hit to its last hit. The first hit of a document id that matches no open document opens the document and takes the lowest free slot of 16. The slot stays busy after the last hit until the histogram has been written into the output FIFO. While no slot is free, ``hit_ready`` stays low.
+A document is open from its first hit to its last hit. The first hit of a document id that matches no open document opens the document and takes the lowest free slot of 16. The slot stays busy after the last hit until the histogram has been written into the output FIFO. While every slot is busy, hits of open documents and configuration packets are still taken, but a first hit waits in the block until a slot is released, and the words behind it wait with it, so ``hit_ready`` falls a few words later.
 
 The sender must keep at most 16 documents open at once, counting the one that a new hit opens. Because every slot of an open document waits for hits that are behind the stalled word, a 17th open document hangs the stream until a reset. Documents that are closed but not yet read out only delay the stream.
 
@@ -173,7 +177,7 @@ Each hit is turned into up to eight increments, one per lane. The table row is {
    * - [27:26]
      - offset select: 0 none, 1 position bucket, 2 distance bucket, 3 term slot
    * - [30:28]
-     - zero
+     - ignored
    * - [31]
      - valid
 
@@ -246,7 +250,7 @@ Records leave in the order of the words that caused them. A histogram's position
    * - Saturation
      - A bin stays at 65,535, whatever the order of its increments.
    * - Output FIFO full
-     - The readout waits until a whole record fits. Increments keep flowing until slots run out.
+     - The readout waits until a whole record fits. Increments keep flowing until slots run out, or until a configuration packet waits for room for its status record, which holds the words behind it.
    * - Output FIFO empty
      - ``feat_valid`` is low. A record is sent only once it is whole in the FIFO.
    * - Status request against histograms in flight
@@ -257,7 +261,7 @@ Records leave in the order of the words that caused them. A histogram's position
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own clock. Hold each reset low for at least 14.8 ns with both clocks running, which is 20 ``clk_core`` cycles and 16 ``clk_score`` cycles. Once a reset is asserted no transfer completes on the stream behind it: ``hit_ready`` falls with ``rst_core_n`` and ``feat_valid`` with ``rst_score_n``, without waiting for a clock edge.
+Each reset is asserted asynchronously and released through a synchronizer in its own clock. Hold each reset low for at least 20 ``clk_core`` cycles and 16 ``clk_score`` cycles (14.8 ns at the rated clocks), with both clocks running. Once a reset is asserted no transfer completes on the stream behind it: ``hit_ready`` falls with ``rst_core_n`` and ``feat_valid`` with ``rst_score_n``, without waiting for a clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -265,15 +269,15 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - Reset
      - Effect
    * - ``rst_core_n`` alone
-     - Hit words in the block, open documents and histograms not yet written are dropped. Records already written into the FIFO are kept and sent. The counters return to 0. The expansion tables keep their contents, but a table write in flight at the reset may or may not land, so tables written in the last 16 cycles before the reset must be written again. After release every bank writes zero to all its rows, and ``hit_ready`` rises 163 ``clk_core`` cycles after the first edge that samples ``rst_core_n`` high (three cycles of synchronizer and partition pin register, then 160 cycles of bank clearing).
+     - Words in the block, open documents and records not yet written into the FIFO are dropped. Records already written into the FIFO are kept and sent. The counters return to 0. The expansion tables keep their contents. A table write lands before its status record is written into the FIFO, so after a core reset every table whose write's status record does not come out must be written again. After release every bank writes zero to all its rows, and a word can first be taken at the 163rd ``clk_core`` edge after the first edge that samples ``rst_core_n`` high (three cycles of synchronizer and partition pin register, then 160 cycles of bank clearing).
    * - ``rst_score_n`` alone
      - The beat on the port is withdrawn. Records written into the FIFO before the reset are dropped, and those written after it are sent. The core side waits with its readout until the reset has been released and the FIFO has been seen empty, so no record is split.
    * - both
      - The whole block restarts. The FIFO is empty.
 
-Two resets that overlap must overlap by at least the minimum length. A shorter overlap is neither a reset alone nor both together, and is not allowed.
+Two resets that overlap must overlap by at least the minimum length, and a reset that does not overlap the other must be asserted at least the minimum length after the other is released. A shorter overlap is neither a reset alone nor both together, and is not allowed.
 
-A record that has started on the port is never cut by a core reset. A record whose last beat is written into the FIFO within a few cycles of a score reset may be either dropped or sent whole. Every record that leaves the port is whole and equal to the one the input words give.
+A record that has started on the port is never cut by a core reset. A record counts as written when its last beat is. One written in the first two ``clk_score`` cycles and three ``clk_core`` cycles after ``rst_score_n`` falls may be either dropped or sent whole. Every record that leaves the port is whole and equal to the one the input words give.
 
 Padding revisions
 -----------------

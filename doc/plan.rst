@@ -167,7 +167,7 @@ Resets and test
 
 Each reset has one synchronizer at the top. It gives an output that is asserted asynchronously and released after two clock edges, used only for the asynchronous clear of the ``hit_ready`` and ``feat_valid`` pin flops (the expander's ``hit_ready`` register is written as the kit's cell DFFASRHQNx1, rtl/common/rfe_reset_flop.sv, whose models take the clear at its level, since an RTL register that clears on a falling edge sees none when the synchronizer powers up asserting it), and a fully synchronous reset whose assertion and release are both clocked, which drives every other reset. A reset asserted just before a clock edge can therefore never reach some registers of a commit and miss others. The partitions register the synchronous reset at their pins, so every unit leaves reset in a known cycle. Each reset also crosses into the other domain through a synchronizer of the same kind.
 
-The minimum reset length is 14.8 ns, 16 ``clk_score`` and 20 ``clk_core`` cycles. It covers the two-flop synchronizer in each domain, the crossing into the other domain (three cycles of the other clock), the registered reset at the partition pins, and the emptying of the descriptor FIFO's eight entries on a score reset, with margin.
+The minimum reset length of the interface document (Resets) is 20 ``clk_core`` and 16 ``clk_score`` cycles. It covers the two-flop synchronizer in each domain, the crossing into the other domain (three cycles of the other clock), the registered reset at the partition pins, and the emptying of the descriptor FIFO's eight entries on a score reset, with margin.
 
 Datapath registers have no reset, and control registers use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. The two pin flops with an asynchronous clear stay off the scan chains. Every clock gate has the synchronous reset of its domain ORed into its enable, so the gated flops see clock edges during reset and leave it known.
 
@@ -412,7 +412,7 @@ Every partition port is registered on both sides, so a boundary path is a pin fl
      - 444.4
      - 60%
 
-Every minimum input and output delay is 0 ps, except at a partition's reset pin. The top drives ``rst_core_n`` into each partition from its synchronizer flop in functional mode, and from its own pin through the test mux in scan shift, so the pin never changes sooner than a clock-to-output after the edge. The partitions take 20 ps there. With 0 ps, the slice's pin flop had no window left between setup at the slow corner and hold at the fast one, because its clock leaf lies on opposite sides of the mean arrival at the two corners.
+Every minimum input and output delay is 0 ps, except at a partition's reset pin. The top drives ``rst_core_n`` into each partition from its synchronizer flop in functional mode, and from its own pin through the test mux in scan shift, so the pin never changes sooner than a clock-to-output after the edge. The slice's constraints take 20 ps there in both modes, and the expander's 0 ps. With 0 ps, the slice's pin flop had no window left between setup at the slow corner and hold at the fast one, because its clock leaf lies on opposite sides of the mean arrival at the two corners.
 
 A partition's scan ports get more than the top's 40%, because the top adds its own run between its south edge pins and the partition. With 40% at both levels, flat timing showed a slice's chain end 5 ps late at the top's pin.
 
