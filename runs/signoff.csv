@@ -41,59 +41,59 @@ rfe_slice,synth_cells,27316
 rfe_slice,timed_endpoints,24952
 rfe_slice,wire_length_um,200344
 rfe_top,bench_hits_per_kcycle,989
-rfe_top,cell_area_um2,5110.14
+rfe_top,cell_area_um2,5160.68
 rfe_top,core_area_um2,71762.1
 rfe_top,die_area_um2,71762.1
-rfe_top,excepted_endpoints,2618
+rfe_top,excepted_endpoints,2602
 rfe_top,exceptions,16
-rfe_top,hold_slack_ns,0.013357
+rfe_top,hold_slack_ns,0.012314
 rfe_top,max_delays_ns,0.7407
 rfe_top,period_ns,0.7407
-rfe_top,power_mw,196.236
-rfe_top,setup_slack_ns,0.07131
-rfe_top,synth_cells,21695
-rfe_top,timed_endpoints,38070
-rfe_top,wire_length_um,301218
+rfe_top,power_mw,196.451
+rfe_top,setup_slack_ns,0.089886
+rfe_top,synth_cells,21596
+rfe_top,timed_endpoints,38090
+rfe_top,wire_length_um,301690
 rfe_top_eco,bench_hits_per_kcycle,989
-rfe_top_eco,cell_area_um2,5110.14
+rfe_top_eco,cell_area_um2,5160.68
 rfe_top_eco,core_area_um2,71762.1
 rfe_top_eco,die_area_um2,71762.1
 rfe_top_eco,eco_cells_changed_pct,0
-rfe_top_eco,excepted_endpoints,2618
+rfe_top_eco,excepted_endpoints,2602
 rfe_top_eco,exceptions,16
-rfe_top_eco,hold_slack_ns,0.013357
+rfe_top_eco,hold_slack_ns,0.012314
 rfe_top_eco,max_delays_ns,0.7407
 rfe_top_eco,period_ns,0.7407
-rfe_top_eco,power_mw,196.267
-rfe_top_eco,setup_slack_ns,0.035655
-rfe_top_eco,synth_cells,21695
-rfe_top_eco,timed_endpoints,38070
-rfe_top_eco,wire_length_um,331091
+rfe_top_eco,power_mw,196.482
+rfe_top_eco,setup_slack_ns,0.03574
+rfe_top_eco,synth_cells,21596
+rfe_top_eco,timed_endpoints,38090
+rfe_top_eco,wire_length_um,331415
 rfe_top_eco_padding,bench_hits_per_kcycle,989
-rfe_top_eco_padding,cell_area_um2,5110.14
+rfe_top_eco_padding,cell_area_um2,5160.68
 rfe_top_eco_padding,core_area_um2,71762.1
 rfe_top_eco_padding,die_area_um2,71762.1
-rfe_top_eco_padding,excepted_endpoints,2618
+rfe_top_eco_padding,excepted_endpoints,2602
 rfe_top_eco_padding,exceptions,16
-rfe_top_eco_padding,hold_slack_ns,0.013357
+rfe_top_eco_padding,hold_slack_ns,0.012314
 rfe_top_eco_padding,max_delays_ns,0.7407
 rfe_top_eco_padding,period_ns,0.7407
-rfe_top_eco_padding,power_mw,196.268
-rfe_top_eco_padding,setup_slack_ns,0.035665
-rfe_top_eco_padding,synth_cells,21695
-rfe_top_eco_padding,timed_endpoints,38070
-rfe_top_eco_padding,wire_length_um,331091
+rfe_top_eco_padding,power_mw,196.482
+rfe_top_eco_padding,setup_slack_ns,0.03575
+rfe_top_eco_padding,synth_cells,21596
+rfe_top_eco_padding,timed_endpoints,38090
+rfe_top_eco_padding,wire_length_um,331415
 rfe_top_padding,bench_hits_per_kcycle,989
-rfe_top_padding,cell_area_um2,5110.14
+rfe_top_padding,cell_area_um2,5160.68
 rfe_top_padding,core_area_um2,71762.1
 rfe_top_padding,die_area_um2,71762.1
-rfe_top_padding,excepted_endpoints,2618
+rfe_top_padding,excepted_endpoints,2602
 rfe_top_padding,exceptions,16
-rfe_top_padding,hold_slack_ns,0.013357
+rfe_top_padding,hold_slack_ns,0.012314
 rfe_top_padding,max_delays_ns,0.7407
 rfe_top_padding,period_ns,0.7407
-rfe_top_padding,power_mw,196.236
-rfe_top_padding,setup_slack_ns,0.07131
-rfe_top_padding,synth_cells,21695
-rfe_top_padding,timed_endpoints,38070
-rfe_top_padding,wire_length_um,301218
+rfe_top_padding,power_mw,196.452
+rfe_top_padding,setup_slack_ns,0.089886
+rfe_top_padding,synth_cells,21596
+rfe_top_padding,timed_endpoints,38090
+rfe_top_padding,wire_length_um,301690
