@@ -108,3 +108,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 035,2026-12-25,049a222,all levels,release,,,,,,,release 1.2: SIGNOFF PASS at five of seven with release bars and the two padding tops' frozen tool rows failed; record equal to run 034; 10293 s; hand-off checksums equal to run 034
 035,2026-12-25,e5ff1b3,all levels,ci,,,,,,,CI before the release run on a fresh clone (default 5 steps at a time): 45 of 45 passed in 1865 s
 035,2026-12-25,2fbdcf6,all levels,ci,,,,,,,CI after the release run on a fresh clone with the credit check in the bank checks: 45 of 45 passed in 1552 s
+036,2026-12-25,2a60ef5,rfe_slice,signoff,7.9,0,11.8,0,0,10646,record run of the release 1.3 candidate: SIGNOFF PASS; figures and hand-off files equal to release 1.2's
+036,2026-12-25,2a60ef5,rfe_expander,signoff,7.2,0,6.9,0,0,8212,record run of the release 1.3 candidate: SIGNOFF PASS; figures and hand-off files equal to release 1.2's
+036,2026-12-25,2a60ef5,rfe_top,signoff,89.9,0,12.3,0,0,71762,record run of the release 1.3 candidate: SIGNOFF PASS; top laid out again with the 21-entry order queue and the FIFO's later place release; block 196.45 mW; IR 0.51%
+036,2026-12-25,2a60ef5,rfe_top_eco,signoff,35.7,0,12.3,0,0,71762,record run of the release 1.3 candidate: SIGNOFF PASS; 0 cells added or moved; 65 resized; 270 nets rerouted
+036,2026-12-25,2a60ef5,rfe_expander_padding,signoff,7.2,0,6.9,0,0,8212,record run of the release 1.3 candidate: SIGNOFF PASS; 6 nets rerouted
+036,2026-12-25,2a60ef5,rfe_top_padding,signoff,89.9,0,12.3,0,0,71762,record run of the release 1.3 candidate: SIGNOFF OPEN on frozen alone (tool row); make padding-top-unchanged 0 misses
+036,2026-12-25,2a60ef5,rfe_top_eco_padding,signoff,35.7,0,12.3,0,0,71762,record run of the release 1.3 candidate: SIGNOFF OPEN on frozen alone (tool row); make padding-top-unchanged 0 misses
+036,2026-12-25,2a60ef5,all levels,record,,,,,,,record run of the release 1.3 candidate: every own check passed; drop-in 0 misses in both revisions against releases 1.2 1.1 and 1.0; sign-off refuses --release with --record
+036,2026-12-25,d34970c,all levels,ci,,,,,,,CI on a fresh clone at low priority beside the record run: 45 of 45 passed in 2566 s

@@ -1,7 +1,7 @@
 Hand-off checksums
 ==================
 
-Each release keeps the checksum lists of its hand-off packages here, two for releases 1.0 and 1.1 and four from release 1.2 on. They are generated, not written: ``make handoff`` writes build/handoff/base/SHA256SUMS for the base revision and build/handoff/eco/SHA256SUMS for the ECO revision (the ``eco-handoff`` step that ``make handoff`` runs), and from release 1.2 on build/handoff/base-padding/SHA256SUMS and build/handoff/eco-padding/SHA256SUMS for the sets with the padding expander (the ``padding-handoff`` step). The files here are copies of those, taken from a clean build of the release commit.
+Each release keeps the checksum lists of its hand-off packages here, two for releases 1.0 and 1.1 and four from release 1.2 on, and those of the release candidates' record runs. They are generated, not written: ``make handoff`` writes build/handoff/base/SHA256SUMS for the base revision and build/handoff/eco/SHA256SUMS for the ECO revision (the ``eco-handoff`` step that ``make handoff`` runs), and from release 1.2 on build/handoff/base-padding/SHA256SUMS and build/handoff/eco-padding/SHA256SUMS for the sets with the padding expander (the ``padding-handoff`` step). The files here are copies of those, taken from a clean build of the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -66,5 +66,21 @@ Each release keeps the checksum lists of its hand-off packages here, two for rel
      - release 1.2 candidate, ECO set with padding
      - 2e838a8
      - the same runs; the list's own SHA-256 begins 891e3bd3e3c3196a
+   * - ``2a60ef5-base.SHA256SUMS``
+     - release 1.3 candidate, base set
+     - 2a60ef5
+     - record run 036, a clean build of that commit (``make signoff``'s layout, ECO, padding and hand-off steps from an empty build folder, then the sign-off with ``--record``); the slice's and the expander's files are release 1.2's, and the top's seven files differ; the list's own SHA-256 begins 4c1dae8525eccb10
+   * - ``2a60ef5-eco.SHA256SUMS``
+     - release 1.3 candidate, ECO set
+     - 2a60ef5
+     - the same run; the list's own SHA-256 begins f56675e139fe26c4
+   * - ``2a60ef5-base-padding.SHA256SUMS``
+     - release 1.3 candidate, base set with padding
+     - 2a60ef5
+     - the same run; the list's own SHA-256 begins d2d57ce939c50aac
+   * - ``2a60ef5-eco-padding.SHA256SUMS``
+     - release 1.3 candidate, ECO set with padding
+     - 2a60ef5
+     - the same run; the list's own SHA-256 begins 0d429672c0049bbd
 
-To compare a rebuild, run ``sha256sum -c`` on the list in the revision's folder under build/handoff/. Every line must say OK. Every constraint file in the lists of releases 1.1 and 1.2 is byte for byte release 1.0's.
+To compare a rebuild, run ``sha256sum -c`` on the list in the revision's folder under build/handoff/. Every line must say OK. Every constraint file in the lists of releases 1.1 and 1.2 and of commit 2a60ef5 is byte for byte release 1.0's.
