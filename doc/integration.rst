@@ -134,7 +134,7 @@ Every set holds the folders ``rfe_slice``, ``rfe_expander`` and ``rfe_top`` with
 
 LEVEL is ``rfe_slice``, ``rfe_expander`` or ``rfe_top``, and the make targets take the short names (``slice``, ``expander``, ``top``). Each Liberty view is written in a session of its own with one corner loaded, from constraints without the ports' driving cell, so that the fast view keeps the fast clock-to-output. The constraints are read with the level's folder as the working directory. They source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival that the port budgets count from.
 
-The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of each release, for release 1.1 record run 030's and release run 031's and for release 1.0 the release run's and a CI run's (run 024), gave byte-identical checksum lists for both revisions, 31 files each. For release 1.2 record run 034's and release run 035's builds gave byte-identical lists for all four sets. Each release's lists are kept in doc/checksums/, two for releases 1.0 and 1.1 and four for release 1.2, so that a rebuild of its commit can be checked with ``sha256sum -c``.
+The GDS is written with zero date records, so two builds of one layout give the same checksums. Two clean builds of each release, for release 1.1 record run 030's and release run 031's and for release 1.0 the release run's and a CI run's (run 024), gave byte-identical checksum lists for both revisions, 31 files each. For release 1.2 record run 034's and release run 035's builds gave byte-identical lists for all four sets, and so did its rebuild for run 036, as did those of releases 1.0 and 1.1. Each release's lists are kept in doc/checksums/, two for releases 1.0 and 1.1 and four for release 1.2, so that a rebuild of its commit can be checked with ``sha256sum -c``.
 
 Between a set and its padding set only the expander differs, and only in metal. The padding change's six rerouted nets use M1 to M4 and V1 to V3, every cell, fill included, keeps its master and place, and M5, M6, V4 and V5 are unchanged (run 033). The expander has no wiring above M6. So moving from a set to its padding set needs new masks for M1 to M4 and V1 to V3 only, and they differ from the other set's only over the expander's area.
 
@@ -142,12 +142,15 @@ Release 1.1 (commit fe7c570) drops in for release 1.0 with the same outline, pin
 
 Release 1.2's base and ECO sets drop in for release 1.1 and for release 1.0. On run 032's build and again on release run 035's, both revisions found 0 misses against each, with every abstract and constraint file equal. At the top at SS, ``clk_score``'s max tree path is 16.6 ps earlier than release 1.0's, and the functional ports' timing moves by a common +1.9 ps (``clk_core``) and +2.6 ps (``clk_score``) against release 1.1. The padding sets found 0 misses against the base and ECO sets of the same build (``make padding-dropin``, runs 032, 033 and 035).
 
+The release 1.3 candidate (commit 4555fea) drops in for releases 1.2, 1.1 and 1.0. On record run 036's build both revisions found 0 misses against each, with every abstract and constraint file equal. Only the top's files differ from release 1.2's: the top was laid out again, and its ``clk_core`` tree came out earlier, the min tree path by up to 17.4 ps at SS against release 1.2 (11.1 ps against release 1.0), within the 20 ps tolerance. The slice's and the expander's files, the padding expander's included, are byte for byte release 1.2's.
+
 Release 1.1's ``hit_ready`` register is the kit's cell DFFASRHQNx1 in LVT (rtl/common/rfe_reset_flop.sv). A chip-level simulation of the RTL needs a model of that cell whose clear acts at its level, as the kit's model and sign-off's model from the Liberty do, or ``hit_ready`` can keep its power-up value up to the first clock edge when the core reset is asserted from power-up.
 
 Sign-off
 --------
 
-Release 1.2 is commit 049a222. Its release run 035, one ``make signoff`` with the sign-off command's release bars from a fresh clone of that commit, judged the four sets by the seven configurations in the table of sets. It gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, with every figure equal to record run 034's, together with the project's own checks on all four sets: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan, spare and SLVT checks, the IR drop added across levels and the drop-in comparisons. ``rfe_top_padding`` and ``rfe_top_eco_padding`` are not signed off. Each passed 30 checks and failed only frozen, which the command cannot run on a top used unchanged, and which stands open with a 'tool:' reason. ``make padding-top-unchanged`` found each padding top's DEF byte for byte the signed-off base or ECO top's. The README has release 1.2's figures.
+Release 1.2 is commit 049a222. Its release run 035, one ``make signoff`` with the sign-off command's release bars from a fresh clone of that commit, judged the four sets by the seven configurations in the table of sets. It gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, with every figure equal to record run 034's, together with the project's own checks on all four sets: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan, spare and SLVT checks, the IR drop added across levels and the drop-in comparisons. ``rfe_top_padding`` and ``rfe_top_eco_padding`` are not signed off. Each passed 30 checks and failed only frozen, which the command cannot run on a top used unchanged, and which stands open with a 'tool:' reason. ``make padding-top-unchanged`` found each padding top's DEF byte for byte the signed-off base or ECO top's. 
+The release 1.3 candidate, commit 4555fea, mends two faults of the top's readout (the release notes). Its record run 036, the whole sign-off with ``--record`` on a clean build of commit 2a60ef5, whose design, constraints and flow are the candidate's, gave SIGNOFF PASS at the same five configurations and left the padding tops open on frozen alone, with every check of the project's own passing. Its release run with the release bars has not been made yet, so release 1.2 stays the release to take until it passes. The README has the candidate's figures.
 
 Release 1.1 is commit fe7c570, and release 1.0 commit 1cae452. Every level of both revisions of each release passed the whole sign-off command with its release bars (SIGNOFF PASS), release 1.1 in release run 031 and release 1.0 in run 024, each from a fresh clone of its commit, with the outline goals in force, together with the project's own checks.
 

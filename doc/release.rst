@@ -1,6 +1,90 @@
 Hopkinsia-RFE release notes
 ===========================
 
+Release 1.3 (candidate)
+-----------------------
+
+The release 1.3 candidate mends two faults of the top's readout, and it is meant as a drop-in replacement for release 1.2 with the same four hand-off sets. It is commit 4555fea. Record run 036 (runs/036-release-1.3-record.rst), the whole sign-off with ``--record`` on a clean build of commit 2a60ef5, whose design, constraints and flow are the candidate's, gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, and every check of the project's own passed. The padding tops stayed open on their frozen item alone, as in release 1.2. The sign-off command does not take the release bars and ``--record`` in one run, and the candidate's release run, with the release bars from a fresh clone of 4555fea, has not been made yet. Until it passes, release 1.2 stays the release to take.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The record order queue at the top held 20 entries, one for each of the 16 slots' closes and the expander's four status credits. A status record's credit goes back to the expander when its beat is written into the FIFO, but its entry leaves the queue only at its commit, which waits while a score reset is seen on the core side. A fifth status record and a sixteenth close could then arrive while it waited, and the queue's check on a push into a full queue fired on legal input. The 21st entry was written over the head entry, which the readout sequencer had already latched, so every record still came out right. The queue now holds 21 entries, and its check counts the same (commit 698fd26). The case ``tests/cases/status_commit_during_score_reset.hex``, in a bench run of its own, stops at that check on release 1.2's RTL and fills the new queue to 21 entries in three of its 12 rounds.
+
+The same pattern, a place given back before its entry has left, was looked for in every credit loop. The status buffer, the spine's lane queues and the slices' lane inputs return a credit when the entry leaves them, and a slot is released in the cycle after its close leaves the order queue. The output FIFO had it across the clocks: its read side gave a record's place back at the ``clk_score`` edge that requests the record's last beat, and read that beat from the SRAM at the next edge. With ``clk_core`` 82 times as fast as ``clk_score``, the write side filled the place in between, and 19 histograms of the ``slots`` run arrived with a wrong last beat. The Gray pointer that tells the write side is now a register that follows the read pointer one edge later, at the edge that reads the last beat (commit 2a60ef5), and the run ``test=slots,period_ns=0.0111`` passes. Records leave at the same edges as before.
+
+The interface document now states the rules that the design keeps and that a reader had to guess: which clocks may run slower or pause, that a reset that does not overlap the other follows it by at least the minimum length, the minimum length in cycles of both clocks, the first ``clk_core`` edge that can take a word after a core reset, what a core reset drops and when a table write lands, when a record counts as written at a score reset, the rate of status records, and that every bit that no field names is ignored. The integration notes refer to it for these.
+
+The slice's and the expander's layouts are release 1.2's: their hand-off files, the padding expander's included, are byte for byte release 1.2's, and their recorded figures are equal. The top was synthesized, placed and routed again by the flow from the changed RTL, and the ECO revision and the padding tops were built from it by release 1.2's scripts, none of which changed. The constraint files are byte for byte release 1.0's.
+
+Drop-in comparison
+~~~~~~~~~~~~~~~~~~
+
+``make dropin`` on record run 036's build against releases 1.2, 1.1 and 1.0, each built again from its own commit in a separate clone (their checksum lists came out byte for byte the kept ones), found 0 misses in both revisions against each, with the 20 ps tolerance. The top's tree paths moved with its new tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's slow view, fall / rise (ps)
+     - Release 1.0
+     - Release 1.2
+     - Release 1.3 candidate (run 036)
+   * - ``clk_core`` max tree path
+     - 397.6 / 383.1
+     - 409.2 / 384.5
+     - 393.9 / 372.0
+   * - ``clk_core`` min tree path
+     - 308.6 / 298.1
+     - 316.9 / 307.0
+     - 299.5 / 292.6
+   * - ``clk_score`` max tree path
+     - 171.0 / 167.5
+     - 154.4 / 154.3
+     - 165.1 / 164.4
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS / hold at FF (ps)
+     - Release 1.2 (run 035)
+     - Release 1.3 candidate (run 036)
+   * - ``rfe_slice``
+     - +7.9 / +11.8
+     - +7.9 / +11.8
+   * - ``rfe_expander``
+     - +7.2 / +6.9
+     - +7.2 / +6.9
+   * - ``rfe_top``
+     - +71.3 / +13.4
+     - +89.9 / +12.3
+   * - ``rfe_top_eco``
+     - +35.7 / +13.4
+     - +35.7 / +12.3
+   * - flat timing, all four sets
+     - +7.4 / +11.6
+     - +7.4 / +11.6
+
+The block draws 196.45 mW on the workload (release 1.2: 196.24 mW), and the ECO revision 196.48 mW. The top's worst IR drop fell from 0.72% to 0.51%. The ECO revision added and moved no cell, resized 65 and rerouted 270 nets.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The top's ``clk_core`` tree came out earlier than release 1.2's: the min tree path by 17.4 ps at its fall (299.5 against 316.9 ps), against the 20 ps tolerance of the drop-in comparison. It is now the figure with the least room. Against release 1.0 the largest change is 11.1 ps.
+- The expander keeps the slimmest sign-off margins, setup +7.2 ps and hold +6.9 ps, and flat timing +7.4 ps of setup in slice 0's bank 7. The hit input's ECO budget has +44.5 ps (release 1.2: +46.4 ps) and the top's hold +12.3 ps (release 1.2: +13.4 ps).
+- The status commit case meets the score reset's window in three of its 12 rounds. The reset delays were found by a sweep on this RTL, so a change of the readout's timing can move the window past the case, which would then pass without filling the queue.
+- The clock rule of the interface was simulated with ``clk_core`` 82 and about 180 times as fast as ``clk_score`` and 22 times as slow. A paused clock was not simulated, since the testbench cannot stop a clock, and the interface still asks ``clk_score`` to keep running while ``rst_score_n`` is high.
+- The two new bench runs are not in sign-off's bench, which holds a design to 12 runs and whose protocol run plays a fixed list of cases, so sign-off's mutant check never plays them. ``make bench`` and ``make bank-checks`` (in CI) do.
+- The top's control mutants are 80% caught (bar 70%, release 1.2: 85%). Mutants 94, 106 and 110 survive sign-off's own mutant check and are caught by the gate and bank checks on copies. Mutant 91 and the reading of mutant 6 that inverts ``k + 1 < QUEUE_DEPTH`` passed every bench run: the first writes a place that nothing reads, and the second needs five entries, which the credits forbid. Which constant mutant 6 inverts was not traced (run 036).
+- As in release 1.2: a chip-level simulation of the RTL needs a level-sensitive model of the ``hit_ready`` register's cell; the padding tests run inside the config and reset runs; cells in the top's narrow channels lie up to 100 um from a spare group; a change that connects a spare flop must list it under its [frozen] table's except; the padding expander's mutant 16 of the seed-2 draw survives sign-off's own mutant check (the candidate's bank checks catch it); and sign-off's frozen check cannot run on the padding tops, so they are not signed off.
+
+Not checked, or estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in the earlier releases, DRC runs only on the windows that the sign-off command draws, LVS traces the metal to the cells' pins, every SRAM figure is an estimate, and scan capture was not simulated. CI passed 45 of 45 steps on a fresh clone of commit d34970c, whose design, flow and tests are the candidate's, at low priority beside record run 036.
+
 Release 1.2
 -----------
 
