@@ -9,7 +9,7 @@ The release 1.3 candidate mends two faults of the top's readout, and it is meant
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
-The record order queue at the top held 20 entries, one for each of the 16 slots' closes and the expander's four status credits. A status record's credit goes back to the expander when its beat is written into the FIFO, but its entry leaves the queue only at its commit, which waits while a score reset is seen on the core side. A fifth status record and a sixteenth close could then arrive while it waited, and the queue's check on a push into a full queue fired on legal input. The 21st entry was written over the head entry, which the readout sequencer had already latched, so every record still came out right. The queue now holds 21 entries, and its check counts the same (commit 698fd26). The case ``tests/cases/status_commit_during_score_reset.hex``, in a bench run of its own, stops at that check on release 1.2's RTL and fills the new queue to 21 entries in three of its 12 rounds.
+The record order queue at the top held 20 entries, one for each of the 16 slots' closes and the expander's four status credits. A status record's credit goes back to the expander when its beat is written into the FIFO, but its entry leaves the queue only at its commit, which waits while a score reset is seen on the core side. A fifth status record and a sixteenth close could then arrive while it waited, and the queue's check on a push into a full queue fired on legal input. The 21st entry was written over the head entry, which the readout sequencer had already latched, so every record still came out right. The queue now holds 21 entries, and its check counts the same (commit 698fd26). The case ``tests/cases/status_commit_during_score_reset.hex``, in a bench run of its own, stops at that check on release 1.2's RTL and fills the new queue to 21 entries in three of its 61 rounds. In ``make bank-checks`` a fill check bound into the queue fails the run if the queue was never full.
 
 The same pattern, a place given back before its entry has left, was looked for in every credit loop. The status buffer, the spine's lane queues and the slices' lane inputs return a credit when the entry leaves them, and a slot is released in the cycle after its close leaves the order queue. The output FIFO had it across the clocks: its read side gave a record's place back at the ``clk_score`` edge that requests the record's last beat, and read that beat from the SRAM at the next edge. With ``clk_core`` 82 times as fast as ``clk_score``, the write side filled the place in between, and 19 histograms of the ``slots`` run arrived with a wrong last beat. The Gray pointer that tells the write side is now a register that follows the read pointer one edge later, at the edge that reads the last beat (commit 2a60ef5), and the run ``test=slots,period_ns=0.0111`` passes. Records leave at the same edges as before.
 
@@ -74,7 +74,7 @@ Known weaknesses
 
 - The top's ``clk_core`` tree came out earlier than release 1.2's: the min tree path by 17.4 ps at its fall (299.5 against 316.9 ps), against the 20 ps tolerance of the drop-in comparison. It is now the figure with the least room. Against release 1.0 the largest change is 11.1 ps.
 - The expander keeps the slimmest sign-off margins, setup +7.2 ps and hold +6.9 ps, and flat timing +7.4 ps of setup in slice 0's bank 7. The hit input's ECO budget has +44.5 ps (release 1.2: +46.4 ps) and the top's hold +12.3 ps (release 1.2: +13.4 ps).
-- The status commit case meets the score reset's window in three of its 12 rounds. The reset delays were found by a sweep on this RTL, so a change of the readout's timing can move the window past the case, which would then pass without filling the queue.
+- The status commit case meets the score reset's window, a few cycles wide, in three of its 61 rounds. Its reset delays were placed around the window found on this RTL. A change of the readout's timing that moved the window past them would fail the fill check in ``make bank-checks``, but ``make bench``, which has no checks bound, would still pass.
 - The clock rule of the interface was simulated with ``clk_core`` 82 and about 180 times as fast as ``clk_score`` and 22 times as slow. A paused clock was not simulated, since the testbench cannot stop a clock, and the interface still asks ``clk_score`` to keep running while ``rst_score_n`` is high.
 - The two new bench runs are not in sign-off's bench, which holds a design to 12 runs and whose protocol run plays a fixed list of cases, so sign-off's mutant check never plays them. ``make bench`` and ``make bank-checks`` (in CI) do.
 - The top's control mutants are 80% caught (bar 70%, release 1.2: 85%). Mutants 94, 106 and 110 survive sign-off's own mutant check and are caught by the gate and bank checks on copies. Mutant 91 and the reading of mutant 6 that inverts ``k + 1 < QUEUE_DEPTH`` passed every bench run: the first writes a place that nothing reads, and the second needs five entries, which the credits forbid. Which constant mutant 6 inverts was not traced (run 036).

@@ -12,7 +12,7 @@ BENCH_DATA := $(wildcard tests/cases/*.hex)
 # one entry a run, commas between plusargs
 BENCH_RUNS := test=workload,seed=1 test=random,seed=2 test=config,seed=3 test=lane_stream test=collide \
 	test=directed test=bins test=slots test=protocol test=reset_core,seed=4 test=reset_score,seed=5 test=reset_both,seed=6 \
-	test=protocol,case=tests/cases/status_commit_during_score_reset.hex test=slots,period_ns=0.0111
+	test=protocol,case=tests/cases/status_commit_during_score_reset.hex,order_queue_full=1 test=slots,period_ns=0.0111
 # clk_core's period in ns, for every run that gives none of its own
 BENCH_PERIOD_NS := 0.7407
 
@@ -47,7 +47,7 @@ bench: $(BENCH_BUILD)/obj/Vrfe_tb $(BENCH_DATA)
 BANK_CHECKS_BUILD := $(BUILD)/bank-checks
 BANK_CHECKS_RTL_DIR ?=
 BANK_CHECKS_FILES := tb/rfe_bank_checks.sv tb/rfe_bank_bind.sv tb/rfe_gate_checks.sv tb/rfe_gate_census.sv tb/rfe_gate_bind.sv \
-	tb/rfe_credit_checks.sv tb/rfe_credit_bind.sv
+	tb/rfe_credit_checks.sv tb/rfe_credit_bind.sv tb/rfe_order_queue_checks.sv tb/rfe_order_queue_bind.sv
 BANK_CHECKS_RTL = $(foreach file,$(BENCH_RTL),$(or $(if $(BANK_CHECKS_RTL_DIR),$(wildcard $(BANK_CHECKS_RTL_DIR)/$(notdir $(file)))),$(file)))
 
 # The file list is rewritten only when it changes, so that a change of
@@ -80,7 +80,7 @@ bank-checks: $(BANK_CHECKS_BUILD)/obj/Vrfe_tb $(BENCH_DATA)
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-26s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) $$verdict; \
 	  if [ $$verdict = FAIL ]; then \
-	    grep -m 1 -o 'bank check slice .*\|gate check .*\|credit check .*' $$log || grep -m 1 'BENCH FAIL\|%Error' $$log || echo "no BENCH PASS, see $$log"; \
+	    grep -m 1 -o 'bank check slice .*\|gate check .*\|credit check .*\|order queue check: the queue was .*' $$log || grep -m 1 'BENCH FAIL\|%Error' $$log || echo "no BENCH PASS, see $$log"; \
 	  fi; \
 	done; \
 	exit $$failed

@@ -20,7 +20,7 @@ STATUS_REQUEST = 2 << 126
 LOW_CYCLES = 300
 # clk_core cycles from the rise of feat_ready to the score reset, one round
 # each; the status record's write lands in the reset's window for some of them
-RESET_DELAYS = range(142, 154)
+RESET_DELAYS = range(120, 181)
 # 16 one-hit documents with four status requests among them
 ROUND = "HSHHHHHSHHHSHHSHHHHH"
 
