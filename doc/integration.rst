@@ -150,7 +150,7 @@ Sign-off
 --------
 
 Release 1.2 is commit 049a222. Its release run 035, one ``make signoff`` with the sign-off command's release bars from a fresh clone of that commit, judged the four sets by the seven configurations in the table of sets. It gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, with every figure equal to record run 034's, together with the project's own checks on all four sets: flat timing across the levels, the interface ECO's budgets, the scan shift simulation, the keep-out, floorplan, spare and SLVT checks, the IR drop added across levels and the drop-in comparisons. ``rfe_top_padding`` and ``rfe_top_eco_padding`` are not signed off. Each passed 30 checks and failed only frozen, which the command cannot run on a top used unchanged, and which stands open with a 'tool:' reason. ``make padding-top-unchanged`` found each padding top's DEF byte for byte the signed-off base or ECO top's. 
-The release 1.3 candidate, commit 4555fea, mends two faults of the top's readout (the release notes). Its record run 036, the whole sign-off with ``--record`` on a clean build of commit 2a60ef5, whose design, constraints and flow are the candidate's, gave SIGNOFF PASS at the same five configurations and left the padding tops open on frozen alone, with every check of the project's own passing. Its release run with the release bars has not been made yet, so release 1.2 stays the release to take until it passes. The README has the candidate's figures.
+The release 1.3 candidate, commit 4555fea, mends two faults of the top's readout (the release notes). Its record run 036, the whole sign-off with ``--record`` on a clean build of commit 2a60ef5, whose design, constraints and flow are the candidate's, gave SIGNOFF PASS at the same five configurations and left the padding tops open on frozen alone, with every check of the project's own passing. On the same build the whole sign-off with the release bars gave SIGNOFF PASS at ``rfe_top`` and ``rfe_top_eco`` (run 037). Its release run with the release bars from a fresh clone has not been made yet, so release 1.2 stays the release to take until it passes. The README has the candidate's figures.
 
 Release 1.1 is commit fe7c570, and release 1.0 commit 1cae452. Every level of both revisions of each release passed the whole sign-off command with its release bars (SIGNOFF PASS), release 1.1 in release run 031 and release 1.0 in run 024, each from a fresh clone of its commit, with the outline goals in force, together with the project's own checks.
 

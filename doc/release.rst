@@ -4,7 +4,7 @@ Hopkinsia-RFE release notes
 Release 1.3 (candidate)
 -----------------------
 
-The release 1.3 candidate mends two faults of the top's readout, and it is meant as a drop-in replacement for release 1.2 with the same four hand-off sets. It is commit 4555fea. Record run 036 (runs/036-release-1.3-record.rst), the whole sign-off with ``--record`` on a clean build of commit 2a60ef5, whose design, constraints and flow are the candidate's, gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, and every check of the project's own passed. The padding tops stayed open on their frozen item alone, as in release 1.2. The sign-off command does not take the release bars and ``--record`` in one run, and the candidate's release run, with the release bars from a fresh clone of 4555fea, has not been made yet. Until it passes, release 1.2 stays the release to take.
+The release 1.3 candidate mends two faults of the top's readout, and it is meant as a drop-in replacement for release 1.2 with the same four hand-off sets. It is commit 4555fea. Record run 036 (runs/036-release-1.3-record.rst), the whole sign-off with ``--record`` on a clean build of commit 2a60ef5, whose design, constraints and flow are the candidate's, gave SIGNOFF PASS at ``rfe_slice``, ``rfe_expander``, ``rfe_top``, ``rfe_top_eco`` and ``rfe_expander_padding``, and every check of the project's own passed. The padding tops stayed open on their frozen item alone, as in release 1.2. The sign-off command does not take the release bars and ``--record`` in one run. On run 036's build the whole sign-off with the release bars gave SIGNOFF PASS at ``rfe_top`` and ``rfe_top_eco``, the two configurations whose layouts changed, with every figure equal to run 036's (run 037, runs/037-release-bars-tops.rst). The candidate's release run, with the release bars from a fresh clone of 4555fea, has not been made yet. Until it passes, release 1.2 stays the release to take.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

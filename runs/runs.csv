@@ -117,3 +117,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 036,2026-12-25,2a60ef5,rfe_top_eco_padding,signoff,35.7,0,12.3,0,0,71762,record run of the release 1.3 candidate: SIGNOFF OPEN on frozen alone (tool row); make padding-top-unchanged 0 misses
 036,2026-12-25,2a60ef5,all levels,record,,,,,,,record run of the release 1.3 candidate: every own check passed; drop-in 0 misses in both revisions against releases 1.2 1.1 and 1.0; sign-off refuses --release with --record
 036,2026-12-25,d34970c,all levels,ci,,,,,,,CI on a fresh clone at low priority beside the record run: 45 of 45 passed in 2566 s
+037,2026-12-25,2a60ef5,rfe_top,signoff,89.9,0,12.3,0,0,71762,release bars on record run 036's build with its figures committed: SIGNOFF PASS; record 16 of 16 equal to run 036
+037,2026-12-25,2a60ef5,rfe_top_eco,signoff,35.7,0,12.3,0,0,71762,release bars on record run 036's build with its figures committed: SIGNOFF PASS; record equal to run 036; [frozen] held
+037,2026-12-25,4555fea,all levels,release,,,,,,,release run of the release 1.3 candidate from a fresh clone started and stopped during rfe_slice's sign-off: no verdict
+037,2026-12-25,4e51747,all levels,bank-checks,,,,,,,working tree: 14 of 14 runs pass; the order queue fill check sees the queue full three times in the status commit case and fails the plain protocol run
