@@ -121,3 +121,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 037,2026-12-25,2a60ef5,rfe_top_eco,signoff,35.7,0,12.3,0,0,71762,release bars on record run 036's build with its figures committed: SIGNOFF PASS; record equal to run 036; [frozen] held
 037,2026-12-25,4555fea,all levels,release,,,,,,,release run of the release 1.3 candidate from a fresh clone started and stopped during rfe_slice's sign-off: no verdict
 037,2026-12-25,4e51747,all levels,bank-checks,,,,,,,working tree: 14 of 14 runs pass; the order queue fill check sees the queue full three times in the status commit case and fails the plain protocol run
+037,2026-12-25,8140413,all levels,ci,,,,,,,CI on a fresh clone with an empty HOME and a bare environment: 45 of 45 passed in 1560 s
